@@ -109,13 +109,13 @@ Lane i of a beat is ``nz_data[64i+63:64i]`` and is present when ``nz_keep[i]`` i
    * - 31:0
      - value, FP32
    * - 47:32
-     - row (only 12:0 are used; a row of 8192 or more is out of range)
+     - row, all 16 bits compared with N_ROWS
    * - 63:48
      - column
 
 A job is the sequence of beats up to and including the beat with ``nz_last``.
 The last beat may have ``nz_keep`` of zero, and so may any other beat.
-A job that contains no present lane is legal and drains zeros.
+A job that contains no present lane is legal, takes its whole vector, and drains zeros.
 
 Within a job, columns must never decrease from lane to lane (in lane order) and from beat to beat.
 The block does not trust this.
@@ -126,7 +126,10 @@ It keeps the highest column that it has accepted so far in the job, and a presen
 - its column is below the highest column accepted so far in the job (ERROR.ORDER),
 - its column lies in a vector beat that never arrived because ``vec_last`` came early (ERROR.VEC).
 
-Absent lanes and dropped lanes never change the highest accepted column.
+The highest accepted column starts at 0 in every job, and a lane whose column equals it is accepted.
+Lanes are judged in order, so a lane is compared with the earlier lanes of its own beat too.
+Absent lanes and lanes dropped for ROW, COL or ORDER never change the highest accepted column.
+A lane dropped for VEC has already raised it, because the column checks are made before the vector's length is known.
 A dropped lane adds one to DROPPED, however many of the conditions hold, and sets the ERROR bit of every condition that holds.
 The first three conditions are judged against the N_ROWS and N_COLS that the job sampled.
 
@@ -142,7 +145,7 @@ A job's vector must have exactly ceil(N_COLS/8) beats, the last one marked by ``
 Vector beats are accepted only while a job is open: from the cycle after the job's first nonzero beat is accepted until its ``vec_last`` is taken.
 ``vec_ready`` is therefore low between jobs.
 
-If ``vec_last`` comes on an earlier beat, ERROR.VEC is set, and every later lane of the job whose column lies beyond the received beats is dropped and counted.
+If ``vec_last`` comes on an earlier beat, ERROR.VEC is set (even when no lane is dropped), and every later lane of the job whose column lies beyond the received beats is dropped and counted.
 If the vector is longer, ERROR.VEC is set when beat number ceil(N_COLS/8) is taken without ``vec_last``, and the block takes and discards beats up to ``vec_last``.
 In both cases the next job starts in step with its own vector.
 
