@@ -33,6 +33,7 @@ type
   pick_t: -1..WINDOW-1;
   stage_t: 0..LOOP-1;
   hazard_t: 1..HAZARD-1;
+  wait_t: 0..HAZARD;
 
   update_t: record
     valid: boolean;
@@ -61,6 +62,7 @@ var
   window: array [slot_t] of entry_t;
   stage: array [pipe_t] of array [stage_t] of loop_t;
   bank: array [bank_t] of array [word_t] of array [half_t] of count_t;
+  head_wait: wait_t;
 
 -- Row placement
 
@@ -229,6 +231,14 @@ begin
       endif;
     endfor;
   endfor;
+
+  -- bound the wait of the oldest entry
+  if window[0].valid & pick[0] != 0 then
+    assert head_wait < HAZARD "oldest update starved";
+    head_wait := head_wait + 1;
+  else
+    head_wait := 0;
+  endif;
 
   -- check picks against the full history and stream order
   for p: pipe_t do
@@ -399,6 +409,7 @@ begin
       endfor;
     endfor;
   endfor;
+  head_wait := 0;
 end;
 
 -- Lanes never exceed the free queue entries, because the top holds no
@@ -420,6 +431,30 @@ ruleset arrivals: lanes_t; row0: row_t; row1: row_t; row2: row_t do
     rows[2] := row2;
     clock(arrivals, rows);
   end;
+end;
+
+-- Start the next job once every update is written, clearing the banks as
+-- the drain does. Without this rule a finished job would look like a
+-- deadlock to the checker.
+rule "drain"
+  total_sent() = UPDATES
+  & queue_count() = 0
+  & multiply_count() = 0
+  & window_count() = 0
+  & forall p: pipe_t do forall k: stage_t do !stage[p][k].valid endforall endforall
+==>
+begin
+  for r: row_t do
+    assert bank[bank_of(r)][word_of(r)][half_of(r)] = sent[r] "row sum incomplete at drain";
+    sent[r] := 0;
+  endfor;
+  for b: bank_t do
+    for w: word_t do
+      for h: half_t do
+        bank[b][w][h] := 0;
+      endfor;
+    endfor;
+  endfor;
 end;
 
 -- Ownership and data
@@ -493,8 +528,3 @@ invariant "hazard bits match the issue history"
 
 invariant "no update outside the window and multiplier limits"
   window_count() + multiply_count() <= WINDOW;
-
--- Every job drains: from any state, every sent update can still be applied.
-liveness "every update applied"
-  total_sent() = UPDATES
-  & forall r: row_t do stored(r) = sent[r] endforall;
