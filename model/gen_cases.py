@@ -552,6 +552,27 @@ def case_late_columns(rng):
     return [first, second]
 
 
+def case_hazard_gap(rng):
+    # Two updates of one word g empty beats apart, from the loop model's
+    # counterexample with a five-cycle hazard window.
+    jobs = []
+    for second_row in (0, 8):
+        for gap in range(11):
+            beats = [beat([(0, 0, ONE)])]
+            beats += [beat([]) for _ in range(gap)]
+            beats.append(beat([(second_row, 0, f32(2.0))]))
+            jobs.append(Job(16, 8, beats, vector(rng, 8, value=ONE)))
+    return jobs
+
+
+def case_drain_stall(rng):
+    # Three drain beats with one lane on each partition, from the link
+    # model's counterexample of an isolated drain request.
+    lanes = [(row, row, f32(float(row + 1))) for row in range(8)]
+    vec = vector(rng, 8, value=ONE)
+    return [Job(48, 8, pack(lanes), vec)]
+
+
 # Each entry is a folder name, a seed and a builder that returns the jobs.
 CASES = [
     ("workload", 1, case_workload),
@@ -570,6 +591,8 @@ CASES = [
     ("fp_edge", 14, case_fp_edge),
     ("empty_job", 15, case_empty_job),
     ("late_columns", 16, case_late_columns),
+    ("hazard_gap", 17, case_hazard_gap),
+    ("drain_stall", 18, case_drain_stall),
 ]
 
 
