@@ -3,8 +3,8 @@ include = "signoff/spmv_part.limits.toml"
 design = "designs/spmv_part.json"
 
 [files]
-synth = "build/flow/spmv_part/synth.v"
-def = "build/flow/spmv_part/final.def"
+synth = "build/flow/spmv_part/synth/netlist.v"
+def = "build/flow/spmv_part/place.def"
 gds = "build/flow/spmv_part/final.gds"
 
 [[mode]]

@@ -4,8 +4,8 @@ design = "designs/spmv_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/spmv_top/synth.v"
-def = "build/flow/spmv_top/final.def"
+synth = "build/flow/spmv_top/synth/netlist.v"
+def = "build/flow/spmv_top/place.def"
 gds = "build/flow/spmv_top/final.gds"
 
 [[mode]]
@@ -24,7 +24,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "spmv_part"
 lef = "build/flow/spmv_part/views/spmv_part.lef"
 gds = "build/flow/spmv_part/final.gds"
-lib = { slow = "build/flow/spmv_part/views/spmv_part_slow.lib", fast = "build/flow/spmv_part/views/spmv_part_fast.lib", typical = "build/flow/spmv_part/views/spmv_part_typical.lib" }
+lib = { slow = "build/flow/spmv_part/views/spmv_part_ss.lib", fast = "build/flow/spmv_part/views/spmv_part_ff.lib", typical = "build/flow/spmv_part/views/spmv_part_tt.lib" }
 
 # scan is stitched after placement; the RTL ties the top's own outputs low
 [[inserted]]

@@ -1,0 +1,149 @@
+# Bhilai-SpMV build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+BUILD := build/flow
+TECH := $(BUILD)/tech
+PART := $(BUILD)/spmv_part
+TOP := $(BUILD)/spmv_top
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+export FLOW_TECH := $(TECH)
+
+.PHONY: all tech synth floorplan place views pictures check early part-early top-early \
+        part-synth part-floorplan part-place part-views part-picture \
+        top-synth top-floorplan top-place top-picture \
+        check-part check-top clean-flow FORCE
+
+all: place
+
+# Levels
+synth: part-synth top-synth
+floorplan: part-floorplan top-floorplan
+place: part-place top-place
+views: part-views
+pictures: part-picture top-picture
+check: check-part check-top
+
+# Rewrite a stamp only when the content of its inputs changes, so that a stage reruns on new content, not new dates
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run a stage with its log and its run time
+define run
+@mkdir -p $(dir $(2))
+@echo "$(1): log in $(2)"
+@start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# RTL file lists: the design description where it exists, else the RTL folder
+TOP_UNITS := spmv_top% spmv_unpack% spmv_pair% spmv_dispatch% spmv_xbar% spmv_drain% spmv_regs% spmv_cdc%
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(if $(wildcard designs/spmv_part.json),$(call design_files,designs/spmv_part.json),\
+  rtl/spmv_pkg.sv $(filter-out rtl/spmv_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(TOP_UNITS))),$(sort $(wildcard rtl/*.sv))))
+TOP_RTL := $(if $(wildcard designs/spmv_top.json),$(call design_files,designs/spmv_top.json),\
+  rtl/spmv_pkg.sv $(filter-out rtl/spmv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard tools/hooks/*.tcl)
+
+# Technology set-up
+$(TECH)/tech.sha: flow/tech/make_tech.tcl FORCE ; $(stamp)
+$(TECH)/tech.tcl: $(TECH)/tech.sha
+	$(call run,tech,$(TECH)/tech.log,tclsh flow/tech/make_tech.tcl $(PLATFORM) $(TECH))
+tech: $(TECH)/tech.tcl
+
+# Partition synthesis
+$(PART)/synth.sha: $(PART_RTL) constraints/spmv_part/func.sdc tools/synth.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
+$(PART)/synth/netlist.v: $(PART)/synth.sha
+	$(call run,part-synth,$(PART)/logs/synth.log,\
+	  SYNTH_TOP=spmv_part SYNTH_OUT=$(PART)/synth SYNTH_SDC=constraints/spmv_part/func.sdc \
+	  SYNTH_FILES="$(PART_RTL)" $(SYNTH))
+	@grep -E "^(cells|registers|area|worst slack)" $(PART)/synth/results.txt
+part-synth: $(PART)/synth/netlist.v
+
+# Partition layout stages
+PART_ENV := FLOW_DIR=$(PART) FLOW_SDC=constraints/spmv_part/func.sdc FLOW_NETLIST=$(PART)/synth/netlist.v
+
+$(PART)/floorplan.sha: $(PART)/synth/netlist.v constraints/spmv_part/func.sdc $(FLOW_LIB) \
+  flow/spmv_part/setup.tcl flow/spmv_part/floorplan.tcl flow/spmv_part/pdn.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
+$(PART)/floorplan.odb: $(PART)/floorplan.sha
+	$(call run,part-floorplan,$(PART)/logs/floorplan.log,$(PART_ENV) $(PNR) flow/spmv_part/floorplan.tcl)
+part-floorplan: $(PART)/floorplan.odb
+
+$(PART)/place.sha: $(PART)/floorplan.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/place.tcl FORCE ; $(stamp)
+$(PART)/place.odb: $(PART)/place.sha
+	$(call run,part-place,$(PART)/logs/place.log,$(PART_ENV) $(PNR) flow/spmv_part/place.tcl)
+	@grep -E "^place: " $(PART)/logs/place.log
+part-place: $(PART)/place.odb
+
+# Partition views for the top: abstract LEF, and Liberty at each corner in a session of its own
+PART_VIEWS := $(PART)/views/spmv_part.lef $(PART)/views/spmv_part_ss.lib $(PART)/views/spmv_part_tt.lib $(PART)/views/spmv_part_ff.lib
+$(PART)/views.sha: $(PART)/place.odb $(FLOW_LIB) flow/spmv_part/views.tcl FORCE ; $(stamp)
+$(PART)/views/spmv_part_%.lib: $(PART)/views.sha
+	$(call run,part-views-$*,$(PART)/logs/views_$*.log,$(PART_ENV) FLOW_CORNER=$* $(PNR) flow/spmv_part/views.tcl)
+$(PART)/views/spmv_part.lef: $(PART)/views/spmv_part_ss.lib
+	@test -f $@ || { echo "$@ is written with the slow view: remove $(PART)/views.sha and run make again"; exit 1; }
+part-views: $(PART_VIEWS)
+
+# Top synthesis, with the partition as a hardened block
+TOP_BLOCKS := FLOW_BLOCK_LEF=$(PART)/views/spmv_part.lef FLOW_BLOCK_LIB_SS=$(PART)/views/spmv_part_ss.lib \
+  FLOW_BLOCK_LIB_TT=$(PART)/views/spmv_part_tt.lib FLOW_BLOCK_LIB_FF=$(PART)/views/spmv_part_ff.lib
+
+$(TOP)/synth.sha: $(TOP_RTL) constraints/spmv_top/func.sdc tools/synth.tcl $(TECH)/tech.tcl $(PART_VIEWS) FORCE ; $(stamp)
+$(TOP)/synth/netlist.v: $(TOP)/synth.sha
+	$(call run,top-synth,$(TOP)/logs/synth.log,\
+	  SYNTH_TOP=spmv_top SYNTH_OUT=$(TOP)/synth SYNTH_SDC=constraints/spmv_top/func.sdc \
+	  SYNTH_BLACKBOX=spmv_part SYNTH_BLOCK_LIBS=$(PART)/views/spmv_part_ss.lib SYNTH_BLOCK_LEFS=$(PART)/views/spmv_part.lef \
+	  SYNTH_FILES="$(TOP_RTL)" $(SYNTH))
+	@grep -E "^(cells|registers|area|worst slack)" $(TOP)/synth/results.txt
+top-synth: $(TOP)/synth/netlist.v
+
+# Top layout stages
+TOP_ENV := FLOW_DIR=$(TOP) FLOW_SDC=constraints/spmv_top/func.sdc FLOW_NETLIST=$(TOP)/synth/netlist.v $(TOP_BLOCKS)
+
+$(TOP)/floorplan.sha: $(TOP)/synth/netlist.v constraints/spmv_top/func.sdc $(FLOW_LIB) $(PART_VIEWS) \
+  flow/spmv_top/setup.tcl flow/spmv_top/floorplan.tcl flow/spmv_top/pdn.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sha
+	$(call run,top-floorplan,$(TOP)/logs/floorplan.log,$(TOP_ENV) $(PNR) flow/spmv_top/floorplan.tcl)
+top-floorplan: $(TOP)/floorplan.odb
+
+$(TOP)/place.sha: $(TOP)/floorplan.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/place.tcl FORCE ; $(stamp)
+$(TOP)/place.odb: $(TOP)/place.sha
+	$(call run,top-place,$(TOP)/logs/place.log,$(TOP_ENV) $(PNR) flow/spmv_top/place.tcl)
+	@grep -E "^place: " $(TOP)/logs/place.log
+top-place: $(TOP)/place.odb
+
+# Layout pictures, drawn by OpenROAD from the placed DEF
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) $(4) \
+  openroad -no_splash -exit flow/lib/picture.tcl
+part-picture: $(PART)/place.odb
+	$(call run,part-picture,$(PART)/logs/picture.log,$(call PICTURE,$(PART)/place.def,$(BUILD)/spmv_part.png,800,))
+top-picture: $(TOP)/place.odb
+	$(call run,top-picture,$(TOP)/logs/picture.log,$(call PICTURE,$(TOP)/place.def,$(BUILD)/spmv_top.png,2400,FLOW_BLOCK_LEF=$(PART)/views/spmv_part.lef))
+
+# Floorplan and scan targets on the placed layout
+check-part: $(PART)/place.odb
+	FLOW_LEVEL=spmv_part CHECK_DEF=$(PART)/place.def openroad -no_splash -exit scripts/check_layout.tcl
+check-top: $(TOP)/place.odb
+	FLOW_LEVEL=spmv_top CHECK_DEF=$(TOP)/place.def FLOW_BLOCK_LEF=$(PART)/views/spmv_part.lef \
+	  openroad -no_splash -exit scripts/check_layout.tcl
+
+# Early sign-off on the placed DEF of each level
+early: part-early top-early
+part-early: $(PART)/place.odb
+	signoff run signoff/spmv_part.toml --early $(PART)/place.def
+top-early: $(TOP)/place.odb
+	signoff run signoff/spmv_top.toml --early $(TOP)/place.def
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,172 @@
+# Scan insertion on the database
+
+# Replace every rising-edge flop by its scan twin, keeping name, nets and place
+proc scan_swap {scan_enable} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} continue
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        if {$twin eq "NULL"} { error "no scan twin for [$master getName]" }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+        }
+        [$scan findITerm SE] connect $enable_net
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped to scan flops"
+    return $swapped
+}
+
+# Drive the test enable of every clock gate from scan_en, so that shifting reaches registers behind inferred gates
+proc scan_gate_enables {scan_enable} {
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SE]
+        set net [$pin getNet]
+        if {$net eq $enable_net} continue
+        if {$net ne "NULL"} {
+            $pin disconnect
+            scan_drop_dead_tie $net
+        }
+        $pin connect $enable_net
+        incr moved
+    }
+    puts "scan: $moved clock gates given scan_en as test enable"
+}
+
+# Remove a tie cell and its net once nothing reads them
+proc scan_drop_dead_tie {net} {
+    set driver ""
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} return
+    if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} return
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+
+# Clock port that drives a clock pin, through buffers, inverters and clock gates
+proc scan_clock_root {pin} {
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver ""
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Order flops of one chain along a U: up the west half of the strip, down the east half
+proc scan_order {flops band} {
+    set xs [lsort -real [lmap flop $flops { lindex $flop 1 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set up {}
+    set down {}
+    foreach flop $flops {
+        if {[lindex $flop 1] < $middle} { lappend up $flop } else { lappend down $flop }
+    }
+    set ordered {}
+    foreach {half direction} [list $up increasing $down decreasing] {
+        set rows {}
+        foreach flop $half { dict lappend rows [expr {int([lindex $flop 2] / $band)}] $flop }
+        set turn 0
+        foreach row [lsort -integer -$direction [dict keys $rows]] {
+            set sense [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+            lappend ordered {*}[lsort -real $sense -index 1 [dict get $rows $row]]
+            incr turn
+        }
+    }
+    return $ordered
+}
+
+# Stitch chains by place; chains is a list of {clock scan_in scan_out}, and excluded names stay off every chain
+proc scan_stitch {chains excluded buffer} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # Group placed scan flops by clock domain
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set skip 0
+        foreach pattern $excluded { if {[string match $pattern $name]} { set skip 1 } }
+        if {$skip} continue
+        lassign [$inst getLocation] x y
+        dict lappend domains [scan_clock_root [$inst findITerm CLK]] [list $inst $x $y]
+    }
+    dict for {clock flops} $domains { puts "scan: [llength $flops] flops on $clock" }
+
+    # Share each domain's flops among its chains in strips from west to east
+    set per_clock {}
+    foreach chain $chains { dict lappend per_clock [lindex $chain 0] $chain }
+    set band [expr {5 * [$block getDbUnitsPerMicron]}]
+    set buffer_master [$db findMaster $buffer]
+    set lengths {}
+    dict for {clock group} $per_clock {
+        if {![dict exists $domains $clock]} { error "no scan flops on clock $clock" }
+        set flops [lsort -real -index 1 [dict get $domains $clock]]
+        set count [llength $group]
+        set size [expr {([llength $flops] + $count - 1) / $count}]
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $group $index] - scan_in scan_out
+            set strip [lrange $flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+            set ordered [scan_order $strip $band]
+
+            # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
+            set net [[$block findBTerm $scan_in] getNet]
+            foreach flop $ordered {
+                set inst [lindex $flop 0]
+                [$inst findITerm SI] connect $net
+                set net [[$inst findITerm QN] getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block [string map {[ _ ] _ . _ $ _} [$inst getName]]_scan]
+                    [$inst findITerm QN] connect $net
+                }
+            }
+            scan_drive_port $block $buffer_master $scan_out $net
+            lappend lengths $scan_in [llength $ordered]
+        }
+    }
+    return $lengths
+}
+
+# Drive an output port from a net through a buffer of its own
+proc scan_drive_port {block master port net} {
+    set term [$block findBTerm $port]
+    set old [$term getNet]
+    $term disconnect
+    scan_drop_dead_tie $old
+    set label [string map {[ _ ] ""} $port]
+    set out [odb::dbNet_create $block ${label}_scan]
+    $term connect $out
+    set cell [odb::dbInst_create $block $master ${label}_buffer]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+
+    # Put the buffer at its port for the legalizer
+    set box [$term getBBox]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+}

@@ -1,0 +1,32 @@
+# spmv_part views for the top
+
+source flow/lib/common.tcl
+source flow/spmv_part/setup.tcl
+
+set corner $::env(FLOW_CORNER)
+set dir [flow_dir]/views
+file mkdir $dir
+
+read_db [flow_dir]/place.odb
+flow_read_libs $corner
+
+# Time the views from a copy of the constraints without driving cells, which the model would count into every arc
+set source [open $::env(FLOW_SDC)]
+set copy [open $dir/views_$corner.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} { puts $copy $line }
+}
+close $source
+close $copy
+set ::env(FLOW_SDC) $dir/views_$corner.sdc
+flow_read_constraints
+
+estimate_parasitics -placement
+write_timing_model -library_name spmv_part_$corner -cell_name $level $dir/${level}_$corner.lib
+puts "views: wrote $dir/${level}_$corner.lib"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$level.lef
+    puts "views: wrote $dir/$level.lef"
+}
