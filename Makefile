@@ -147,3 +147,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Verification, CI and the project's own checks
+include scripts/verify.mk
+-include scripts/checks.mk

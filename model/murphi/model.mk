@@ -11,9 +11,11 @@ MODEL_CFLAGS := -O2 -mcx16 -pthread
 .PHONY: model model-fault model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.m
 
-# Check that the generator is present, since nothing is installed here
+# Install the model checker from the distribution where it is missing
 model-tool:
-	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the rumur package"; exit 1; }
+	@command -v $(RUMUR) > /dev/null || { echo "model: installing the rumur package"; \
+	  apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur > /dev/null; }
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found after install"; exit 1; }
 
 # Generate and compile the verifiers
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | model-tool

@@ -1,0 +1,35 @@
+# Verification targets
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci cases cases-check model-check part-bench top-bench part-mutants top-mutants model model-fault
+
+# Run the README's test command
+ci:
+	scripts/run_steps.sh ci
+
+# Regenerate the testbench cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+model-check:
+	python3 model/test_model.py
+
+# Run the testbench and mutants through the sign-off command
+part-bench:
+	signoff run signoff/spmv_part.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench/spmv_part
+
+top-bench:
+	signoff run signoff/spmv_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench/spmv_top
+
+part-mutants:
+	signoff run signoff/spmv_part.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants/spmv_part
+
+top-mutants:
+	signoff run signoff/spmv_top.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants/spmv_top
+
+# Model-check the protocol outside CI
+include model/murphi/model.mk
