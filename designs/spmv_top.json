@@ -14,7 +14,6 @@
     "rtl/spmv_part.sv",
     "rtl/spmv_sync.sv",
     "rtl/spmv_top_count.sv",
-    "rtl/spmv_top_prefix.sv",
     "rtl/spmv_unpack.sv",
     "rtl/spmv_pair.sv",
     "rtl/spmv_dispatch.sv",
