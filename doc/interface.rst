@@ -241,10 +241,15 @@ The core keeps its own copy of N_ROWS and N_COLS.
 A write to N_ROWS, N_COLS, ERROR or DROPPED is sent to the core, and its data phase is held with ``hreadyout`` low until the core acknowledges it.
 A job whose first beat is taken after such a write has completed is therefore sure to use the new value.
 While ``rst_n`` holds the core in reset, such a write completes without waiting, since the core takes a full copy when it leaves reset.
+The port learns of the core reset through a synchronizer, so a write that starts within 3 ``hclk`` cycles of ``rst_n`` falling may still wait for up to 3 more.
+A write to a free channel waits about 5 ``hclk`` cycles.
 
 STATUS, ERROR, DROPPED and JOBS are copies of the core's state, refreshed continuously.
 A read returns the core's state as it was at most 16 ``hclk`` cycles plus 8 ``clk`` cycles earlier.
 While the core is in reset they read as zero.
+After ``hresetn`` alone, a read of them is held with ``hreadyout`` low until the first copy of the core's state has arrived, so that a read never returns the reset value of a count that the core has kept.
+A clear of ERROR or DROPPED that meets a new error or drop in the same core cycle is applied first, so the new event is kept.
+A copy that was taken before a clear never restores the cleared bits.
 
 AHB-Lite transfers
 ------------------
