@@ -277,6 +277,40 @@ Back-to-back transfers are allowed, and a read that follows a write to the same 
 A write of ERROR clears each bit written as 1.
 A write of DROPPED with any data clears it.
 
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - two lanes of one beat, or of different beats, on one row
+     - added in stream order, the later lane after the earlier one
+   * - lanes on rows l and l+1 of one partition (the two halves of one word) close together
+     - each half is written alone under the write mask, so neither sum is disturbed
+   * - lanes on different rows of one bank
+     - the partition issues them in different cycles, in any order, because the rows are independent
+   * - a lane that follows an earlier lane of its row within the read-modify-write loop
+     - it waits until the earlier sum is written, so it reads the new sum
+   * - the drain's clear of a word and the next job's first lane to it
+     - cannot meet, since ``nz_ready`` is low until the last drain beat is taken
+   * - a write of N_ROWS or N_COLS during a job
+     - applies to the next job
+   * - a write of N_ROWS or N_COLS while an earlier copy is still on its way to the core
+     - waits, and the core ends with the later value
+   * - a write of ERROR or DROPPED that meets a new error or drop
+     - the clear is applied first and the new event is kept
+   * - an AHB read of a register during another's write wait
+     - cannot meet, since AHB-Lite has one transfer in its data phase at a time
+   * - ``rst_n`` during a configuration copy
+     - the copy is dropped, and the core fetches a new one after release
+   * - ``hresetn`` during a configuration copy
+     - the core discards the interrupted copy and fetches the reset values after release
+   * - ``rst_n`` and ``hresetn`` together
+     - both of the above, in either order of release
+
 Resets
 ------
 
