@@ -14,17 +14,21 @@ TOP := $(BUILD)/spmv_top
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 export FLOW_TECH := $(TECH)
 
-.PHONY: all tech synth floorplan place views pictures check early part-early top-early \
-        part-synth part-floorplan part-place part-views part-picture \
-        top-synth top-floorplan top-place top-picture \
-        check-part check-top clean-flow FORCE
+.PHONY: all tech synth floorplan place cts grt route gds views pictures check early part-early top-early \
+        part-synth part-floorplan part-place part-cts part-grt part-route part-gds part-views part-picture \
+        top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-picture \
+        check-part check-top flow-ci clean-flow FORCE
 
-all: place
+all: gds
 
 # Levels
 synth: part-synth top-synth
 floorplan: part-floorplan top-floorplan
 place: part-place top-place
+cts: part-cts top-cts
+grt: part-grt top-grt
+route: part-route top-route
+gds: part-gds top-gds
 views: part-views
 pictures: part-picture top-picture
 check: check-part check-top
@@ -54,11 +58,18 @@ TOP_RTL := $(if $(wildcard designs/spmv_top.json),$(call design_files,designs/sp
 
 FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard tools/hooks/*.tcl)
 
+# GDS by KLayout: design, DEF, macro LEFs, block GDS files, cells allowed no layout, output
+-include $(TECH)/tech.mk
+GDS = klayout -zz -rd design=$(1) -rd def_file=$(2) -rd layers=$(TECH_LAYERS) \
+  -rd lefs="$(TECH_LEF) $(TECH_CELL_LEFS) $(3)" -rd cells="$(TECH_CELL_GDS)" -rd blocks="$(4)" \
+  -rd allow_empty="$(5)" -rd out_file=$(6) -r flow/lib/gds.py
+
 # Technology set-up
 $(TECH)/tech.sha: flow/tech/make_tech.tcl FORCE ; $(stamp)
 $(TECH)/tech.tcl: $(TECH)/tech.sha
 	$(call run,tech,$(TECH)/tech.log,tclsh flow/tech/make_tech.tcl $(PLATFORM) $(TECH))
 tech: $(TECH)/tech.tcl
+$(TECH)/tech.mk: $(TECH)/tech.tcl ; @test -f $@
 
 # Partition synthesis
 $(PART)/synth.sha: $(PART_RTL) constraints/spmv_part/func.sdc tools/synth.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
@@ -84,9 +95,32 @@ $(PART)/place.odb: $(PART)/place.sha
 	@grep -E "^place: " $(PART)/logs/place.log
 part-place: $(PART)/place.odb
 
+$(PART)/cts.sha: $(PART)/place.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/cts.tcl FORCE ; $(stamp)
+$(PART)/cts.odb: $(PART)/cts.sha
+	$(call run,part-cts,$(PART)/logs/cts.log,$(PART_ENV) $(PNR) flow/spmv_part/cts.tcl)
+	@grep -E "^cts: |CTS-0901" $(PART)/logs/cts.log
+part-cts: $(PART)/cts.odb
+
+$(PART)/grt.sha: $(PART)/cts.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/grt.tcl FORCE ; $(stamp)
+$(PART)/grt.odb: $(PART)/grt.sha
+	$(call run,part-grt,$(PART)/logs/grt.log,$(PART_ENV) $(PNR) flow/spmv_part/grt.tcl)
+	@grep -E "^grt: |overflow" $(PART)/logs/grt.log
+part-grt: $(PART)/grt.odb
+
+$(PART)/route.sha: $(PART)/grt.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/route.tcl FORCE ; $(stamp)
+$(PART)/route.odb: $(PART)/route.sha
+	$(call run,part-route,$(PART)/logs/route.log,$(PART_ENV) $(PNR) flow/spmv_part/route.tcl)
+	@grep -E "^route: " $(PART)/logs/route.log
+part-route: $(PART)/route.odb
+
+# Partition GDS: the kit's cells merged into the routed DEF; the result banks have no layout and stay black boxes
+$(PART)/final.gds: $(PART)/route.odb flow/lib/gds.py
+	$(call run,part-gds,$(PART)/logs/gds.log,$(call GDS,spmv_part,$(PART)/route.def,$(TECH_MACRO_LEF),,fakeregfile_.*,$@))
+part-gds: $(PART)/final.gds
+
 # Partition views for the top: abstract LEF, and Liberty at each corner in a session of its own
 PART_VIEWS := $(PART)/views/spmv_part.lef $(PART)/views/spmv_part_ss.lib $(PART)/views/spmv_part_tt.lib $(PART)/views/spmv_part_ff.lib
-$(PART)/views.sha: $(PART)/place.odb $(FLOW_LIB) flow/spmv_part/views.tcl FORCE ; $(stamp)
+$(PART)/views.sha: $(PART)/route.odb $(FLOW_LIB) flow/spmv_part/views.tcl FORCE ; $(stamp)
 $(PART)/views/spmv_part_%.lib: $(PART)/views.sha
 	$(call run,part-views-$*,$(PART)/logs/views_$*.log,$(PART_ENV) FLOW_CORNER=$* $(PNR) flow/spmv_part/views.tcl)
 $(PART)/views/spmv_part.lef: $(PART)/views/spmv_part_ss.lib
@@ -121,6 +155,29 @@ $(TOP)/place.odb: $(TOP)/place.sha
 	@grep -E "^place: " $(TOP)/logs/place.log
 top-place: $(TOP)/place.odb
 
+$(TOP)/cts.sha: $(TOP)/place.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/cts.tcl FORCE ; $(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.sha
+	$(call run,top-cts,$(TOP)/logs/cts.log,$(TOP_ENV) $(PNR) flow/spmv_top/cts.tcl)
+	@grep -E "^cts: |CTS-0901" $(TOP)/logs/cts.log
+top-cts: $(TOP)/cts.odb
+
+$(TOP)/grt.sha: $(TOP)/cts.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/grt.tcl FORCE ; $(stamp)
+$(TOP)/grt.odb: $(TOP)/grt.sha
+	$(call run,top-grt,$(TOP)/logs/grt.log,$(TOP_ENV) $(PNR) flow/spmv_top/grt.tcl)
+	@grep -E "^grt: |overflow" $(TOP)/logs/grt.log
+top-grt: $(TOP)/grt.odb
+
+$(TOP)/route.sha: $(TOP)/grt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/route.tcl FORCE ; $(stamp)
+$(TOP)/route.odb: $(TOP)/route.sha
+	$(call run,top-route,$(TOP)/logs/route.log,$(TOP_ENV) $(PNR) flow/spmv_top/route.tcl)
+	@grep -E "^route: " $(TOP)/logs/route.log
+top-route: $(TOP)/route.odb
+
+# Top GDS: the partition's own GDS in each of its places, then the kit's cells
+$(TOP)/final.gds: $(TOP)/route.odb $(PART)/final.gds flow/lib/gds.py
+	$(call run,top-gds,$(TOP)/logs/gds.log,$(call GDS,spmv_top,$(TOP)/route.def,$(TECH_MACRO_LEF) $(abspath $(PART)/views/spmv_part.lef),$(PART)/final.gds,fakeregfile_.*,$@))
+top-gds: $(TOP)/final.gds
+
 # Layout pictures, drawn by OpenROAD from the placed DEF
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) $(4) \
   openroad -no_splash -exit flow/lib/picture.tcl
@@ -142,6 +199,10 @@ part-early: $(PART)/place.odb
 	signoff run signoff/spmv_part.toml --early $(PART)/place.def
 top-early: $(TOP)/place.odb
 	signoff run signoff/spmv_top.toml --early $(TOP)/place.def
+
+# CI of the flow: both levels through detailed routing, judged from the flow's own reports
+flow-ci: $(PART)/route.odb $(TOP)/route.odb
+	tclsh scripts/flow_ci.tcl $(PART) $(TOP)
 
 clean-flow:
 	rm -rf $(BUILD)

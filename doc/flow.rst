@@ -22,10 +22,20 @@ Running the flow
      - ``floorplan.odb`` and ``floorplan.def``
    * - ``make part-place``, ``make top-place``
      - ``place.odb`` and ``place.def``, with ``reports/place.txt``
+   * - ``make part-cts``, ``make top-cts``
+     - ``cts.odb`` and ``cts.def``, the clock tree with setup and hold repaired
+   * - ``make part-grt``, ``make top-grt``
+     - ``grt.odb`` and ``grt.def``, global routes with repair on them
+   * - ``make part-route``, ``make top-route``
+     - ``route.odb``, ``route.def`` and ``route.spef``, routed in detail and filled
+   * - ``make part-gds``, ``make top-gds``
+     - ``final.gds``
    * - ``make part-views``
-     - the partition's abstract LEF and its Liberty at SS, TT and FF
-   * - ``make synth``, ``make floorplan``, ``make place``
+     - the routed partition's abstract LEF and its Liberty at SS, TT and FF
+   * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make grt``, ``make route``, ``make gds``
      - the stage at both levels
+   * - ``make flow-ci``
+     - both levels through detailed routing, judged from the flow's reports
    * - ``make pictures``
      - ``build/flow/spmv_part.png`` and ``build/flow/spmv_top.png``
    * - ``make check``
@@ -34,7 +44,8 @@ Running the flow
 A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp (``STAGE.sha``) that holds a hash of its inputs, and make rewrites the stamp only when that hash changes.
 The inputs of a stage are its scripts, the shared procedures, its constraints, the technology set-up and the result of the stage before it.
-The top's stages also take the partition's views, so a new partition placement carries through to the top.
+The top's stages also take the partition's views, which are written from the routed partition, so a new partition layout carries through to the top.
+On this machine the partition runs from synthesis to GDS in about 1 minute and the top in about 3.
 
 Technology set-up
 -----------------
@@ -103,16 +114,16 @@ Floorplans
      - partition
      - top
    * - die
-     - 86.4 by 138.24 um
-     - 457.92 by 367.74 um
+     - 73.008 by 116.64 um
+     - 404.352 by 324.54 um
    * - core
-     - 85.32 by 137.16 um, 0.54 um inside the die
-     - 456.84 by 366.66 um, 0.54 um inside the die
+     - 71.928 by 115.56 um, 0.54 um inside the die
+     - 403.272 by 323.46 um, 0.54 um inside the die
    * - macros
-     - four result banks at the north edge, two facing pairs (MY, R0, MY, R0), pins towards each pair's 12.96 um channel
-     - eight partitions in two rows of four, 12.096 um apart, top row R0 and bottom row MX, around a 90.18 um spine
+     - four result banks at the north edge (y 82.08 um), two facing pairs (MY at 0.576 um, R0 at 21.904, MY at 42.768, R0 at 64.096), pins towards each pair's 12.968 um channel, the outer banks at the core's edges
+     - eight partitions in two rows of four at x 45.792, 130.896, 216.0 and 301.104 um, 12.096 um apart, top row R0 at y 207.36 um and bottom row MX at 0.54 um, around a 90.18 um spine
    * - pins
-     - south edge on M3 and M5: lanes in the middle, drain on the west side, credit, control and scan on the east side
+     - south edge on M3 and M5: lanes from 16.2 to 59.04 um, drain from 2.88 to 16.2 um, credit, control and scan from 59.04 to 70.56 um
      - streams on the west edge at the spine, drain on the east edge, AHB-Lite and both resets under the west zone, ``clk`` at the central channel, each partition's scan ports at the foot of the channel beside it, and ``scan_en`` and the top's own chains at the east end of the south edge
    * - keep-outs
      - rows cut 1.08 um around each bank
@@ -122,10 +133,43 @@ Floorplans
      - the same in the zones and spine, and an M8 and M9 mesh over the die, whose M8 straps lie over the partitions' M6 pins in both rows
    * - utilization target at routing
      - 62%
-     - 70% ceiling, of which the partitions take 57%
+     - 70% ceiling, of which the partitions take 52%
 
 The M6 straps of the partition start 0.666 um above its outline and repeat every 2.7 um, alternating VDD and VSS.
 With the spine at 90.18 um, a strap of the mirrored bottom row then lies at the same height, modulo 5.4 um, as one of the same net in the top row, so one set of M8 straps at 5.4 um reaches every partition by stacked vias.
+The rule holds for any partition height, because only the spine and the strap offset enter it.
+
+The upright banks stand 0.016 um off the 0.048 um M5 pitch.
+Their pins are 0.024 um wide at the bank's edge, and the bank's M4 supply rails start 0.048 um inside it.
+On the pitch, the nearest M5 track runs through the pin, and the via that the router drops there touches the rails (647 markers in r003).
+At 0.016 um off, a track runs 0.004 um outside the pin edge, as it does for the mirrored banks.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The first outline, 86.4 by 138.24 um, placed at 41.8% (4,895 um2 on a core of 11,702 um2, run r001).
+Its first full pass (r002) took it to 5,052 um2 at routing, which is 3.2% over placement.
+The outline is sized for that routed area at 62% utilization, with 2% more for the repair that a denser placement needs:
+
+   core area = 1.02 x 5,052 um2 / 0.62 = 8,311 um2
+
+At 1.6:1 that is 72.1 by 115.3 um.
+The die's width is a multiple of 0.432 um (sites and the M3 and M5 pitch) and its height of 2.16 um (rows and the M4 pitch), so the core becomes 71.928 by 115.56 um (8,312 um2, 1.61:1) in a die of 73.008 by 116.64 um.
+The four banks take 33.44 um of the width, the two channels between facing banks 25.9 um, and the gap between the pairs 12.5 um.
+Routed on this outline, the partition has 5,015 um2, or 60.3% (r004).
+
+Top outline
+~~~~~~~~~~~
+
+The top follows from the partition's size, the channels and the spine:
+
+   width = 45.792 + 4 x 73.008 + 3 x 12.096 + 30.24 = 404.352 um
+
+   height = 2 x 116.64 + 90.18 + 2 x 0.54 = 324.54 um
+
+The spine stays at 90.18 um, because its height is set by the tracks that the broadcast slot and the drain take across it, and not by the partitions.
+The west zone (45.8 um) and the east zone (30.2 um) keep their widths.
+``flow/spmv_top/setup.tcl`` derives the columns, rows, die and pin spans from these figures, and the floorplan step stops if the partition's LEF has another size.
 
 Scan
 ----
@@ -153,6 +197,69 @@ Each ``scan_out`` is driven by a buffer of its own.
      - ``hclk``
 
 ``scan_in[31:0]`` and ``scan_out[31:0]`` go straight to the partitions' own chains.
+
+Clock trees
+-----------
+
+Both levels build their trees from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the root), estimate clock wires by M5's resistance and capacitance, and bound the skew at 20 ps.
+The tree builder balances the branches behind clock gates against the rest, so the partition's enable register (``wake_q``, ``busy_q``), which is clocked ahead of the root gate and samples the partition's ports, lands among the gated registers.
+
+The tree builder would put the result banks on a tree of their own, clocked early.
+The partition therefore takes the banks' ``rclk`` and ``wclk`` off the clock net before the tree and hangs them on the register tree after it.
+Each bank gets a ``BUFx8`` of its own beside its clock pins, fed from the net that drives the nearest leaf buffer, because a bank clock pin loads its net with 25 fF and a bank on a leaf net came about 100 ps late (r002).
+
+The top's ``clk`` enters at the foot of the central channel, which holds no cells, and its trunk runs up the channel to the spine.
+Each partition's ``clk`` pin is a sink whose Liberty gives the partition's own insertion delay, and the tree balances the pin against it.
+``hclk`` has a tree of its own under the west zone.
+
+After the tree, every step reads the constraints again with the tree built, so that the port delays count from the mean clock arrival, and then repairs setup at the slow corner and hold at the slow and fast corners, with a hold margin of 10 ps.
+The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone, and the difference between the flow's extraction and sign-off's.
+``scan_en`` is left free in the flow, so it gets a buffer tree like any other net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - partition
+     - top
+   * - sinks
+     - 4,623 registers and 4 banks
+     - 15,839 core-clock registers and 8 partitions, 158 fabric-clock registers
+   * - insertion delay
+     - 220 to 230 ps
+     - 240 to 472 ps on ``clk``, partitions' registers included; 136 to 144 ps on ``hclk``
+   * - skew by the tree builder
+     - 10.3 ps
+     - 8.4 ps on ``hclk``
+
+Routing and GDS
+---------------
+
+Global routing uses the level's signal layers, M2 to M6 in the partition and M2 to M7 at the top, and the stage repairs setup and hold on the global routes in an incremental session, so that the routes follow the changed cells.
+Detailed routing starts from those routes, and the stage then runs the antenna check (ASAP7 has no antenna rules, so it finds nothing), fills every row with filler cells of all three flavours, and saves the database and the DEF.
+It then extracts the parasitics with the kit's rules, writes ``route.spef``, and times both corners on it.
+
+``flow/lib/gds.py`` merges the kit's cell layouts into the routed DEF in KLayout.
+The result banks have no layout and stay black boxes, and the top takes the partition's own GDS in each of its eight places.
+
+``make part-views`` writes the routed partition's abstract LEF, and its Liberty at SS, TT and FF, each corner in a session of its own.
+With several corners in one session the fast view would take the slow clock-to-output.
+Each view is timed from a copy of the constraints without ``set_driving_cell``, which the model would otherwise count into every arc.
+
+Flow CI
+-------
+
+``make flow-ci`` takes both levels through detailed routing, and ``scripts/flow_ci.tcl`` then reads each level's ``reports/route_checks.txt`` and the stage logs.
+It fails on any of these:
+
+- an unconstrained endpoint or unclocked register pin, by ``check_setup``
+- a constraint that matches nothing, by the timer's warnings in any stage's log
+- a placement fault, or a macro that is not fixed inside the core
+- a supply pin on no net, or a supply grid that is not connected
+- a signal net without wiring, or a wiring fault
+- a router marker, setup slack below 0 at the slow corner, or hold slack below 0 at either corner, unless ``signoff/pending`` lists it
+
+The rows that ``signoff/pending`` may hold for the flow are ``flow-LEVEL-drc``, ``flow-LEVEL-setup`` and ``flow-LEVEL-hold``, each with its figure and cause.
 
 Stage margins
 -------------

@@ -4,7 +4,7 @@ design = "designs/spmv_part.json"
 
 [files]
 synth = "build/flow/spmv_part/synth/netlist.v"
-def = "build/flow/spmv_part/place.def"
+def = "build/flow/spmv_part/route.def"
 gds = "build/flow/spmv_part/final.gds"
 
 [[mode]]

@@ -130,9 +130,16 @@ proc flow_cap_slvt {cap} {
 }
 
 # Setup margin in ps that each stage must leave at the slow corner
-array set flow_margin {place -45 clock -25 route -10 final 0}
+array set flow_margin {place -45 cts -25 grt -10 route 0}
 
-# Stage report: area, slack, worst paths and flavours
+# Worst slack of one kind at one corner, in ps
+proc flow_slack {kind corner} {
+    set value [sta::worst_slack -$kind -corner $corner]
+    if {$value > 1e29} { return 0.0 }
+    return $value
+}
+
+# Stage report: area, slack at each corner, worst paths and flavours
 proc flow_report {stage} {
     global flow_margin
     set dir [flow_dir]/reports
@@ -144,17 +151,221 @@ proc flow_report {stage} {
     report_design_area >> $path
     report_worst_slack -max -digits 1 >> $path
     report_tns -digits 1 >> $path
+    report_worst_slack -min -digits 1 >> $path
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
-    report_checks -path_delay min -group_path_count 5 -digits 1 >> $path
+    foreach corner [sta::scenes] {
+        report_checks -path_delay min -corner [$corner name] -group_path_count 5 -digits 1 >> $path
+    }
+    set multi [expr {[llength [sta::scenes]] > 1}]
+    set lines {}
+    lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps at the slow corner" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
+    if {$multi} {
+        foreach corner {slow fast} {
+            lappend lines [format "%s: hold WNS %.1f ps, TNS %.1f ps at the %s corner" $stage \
+                [flow_slack min $corner] [sta::total_negative_slack -min -corner $corner] $corner]
+        }
+    }
+    if {[info exists flow_margin($stage)]} {
+        set worst [sta::worst_slack -max]
+        lappend lines [format "%s: setup margin %d ps %s by %.1f ps" $stage $flow_margin($stage) \
+            [expr {$worst >= $flow_margin($stage) ? "met" : "missed"}] [expr {$worst - $flow_margin($stage)}]]
+    }
+    foreach {flavour share} [flow_vt_share] { lappend lines [format "%s: %s %.1f%%" $stage $flavour [expr {100 * $share}]] }
     set channel [open $path a]
-    foreach {flavour share} [flow_vt_share] {
-        puts $channel [format "flavour %s %.1f%%" $flavour [expr {100 * $share}]]
+    foreach line $lines {
+        puts $line
+        puts $channel $line
     }
     close $channel
-    set worst [sta::worst_slack -max]
-    puts "$stage: worst slack [format %.1f $worst] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
-    if {[info exists flow_margin($stage)]} {
-        puts "$stage: setup margin $flow_margin($stage) ps [expr {$worst >= $flow_margin($stage) ? {met} : {missed}}]"
+}
+
+# Read the slow and fast corners into one session, for repair at both
+proc flow_read_corners {} {
+    global tech
+    define_corners slow fast
+    foreach {corner name} {ss slow ff fast} {
+        foreach path $tech(libs,$corner) { read_liberty -corner $name $path }
+        foreach path [flow_block_views lib_$corner] { read_liberty -corner $name $path }
+        foreach path $tech(macro_libs) { read_liberty -corner $name $path }
     }
-    foreach {flavour share} [flow_vt_share] { puts [format "%s: %s %.1f%%" $stage $flavour [expr {100 * $share}]] }
+}
+
+# Read the constraints again once the tree stands, so that port delays count from the mean clock arrival
+proc flow_read_constraints_on_tree {} {
+    set ::clock_tree_built 1
+    flow_read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Clock pins of macros, taken off their nets before the tree is built: a list of {pin driver}, where driver
+# is the pin that drove the net, so that the pins can be hung on the leaves of the same tree afterwards
+proc flow_detach_clock_pins {master pins} {
+    set detached {}
+    foreach inst [flow_insts_of $master] {
+        foreach name $pins {
+            set pin [$inst findITerm $name]
+            set net [$pin getNet]
+            set driver ""
+            foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+            if {$driver eq ""} { error "no driver on the net of [$inst getName]/$name" }
+            $pin disconnect
+            lappend detached [list $pin $driver]
+        }
+    }
+    puts "clock: [llength $detached] macro clock pins taken off the tree"
+    return $detached
+}
+
+# Nets of the tree below a driver that reach register clock pins, with the place of their drivers
+proc flow_leaf_nets {driver} {
+    set leaves {}
+    set queue [list [$driver getNet]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set registers 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { lappend leaves [list $net {*}[[$term getInst] getLocation]] }
+            }
+        }
+    }
+    return $leaves
+}
+
+# Hang each macro's detached clock pins on a buffer of their own, fed from the net that drives the nearest leaf
+# buffer, because the macro's clock pins load a leaf with some 25 fF each and would be clocked late
+proc flow_attach_clock_pins {detached buffer} {
+    set groups {}
+    foreach entry $detached {
+        lassign $entry pin driver
+        dict lappend groups [[$pin getInst] getName] $entry
+    }
+    dict for {name entries} $groups {
+        lassign [lindex $entries 0] pin driver
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        set distance 1e30
+        foreach leaf [flow_leaf_nets $driver] {
+            lassign $leaf net lx ly
+            set gap [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$gap < $distance} { set distance $gap; set best $net }
+        }
+        if {$best eq ""} { error "no leaf net below [[$driver getInst] getName]" }
+        foreach term [$best getITerms] {
+            if {[$term isOutputSignal]} { set parent [[[$term getInst] findITerm A] getNet] }
+        }
+        set loads {}
+        foreach entry $entries {
+            set pin [lindex $entry 0]
+            $pin connect $parent
+            lappend loads [get_pins $name/[[$pin getMTerm] getName]]
+        }
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set cell [insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name [string map {. _} $name]_clock -net_name [string map {. _} $name]_clock]
+        puts "clock: $name on a buffer of its own, fed from [$parent getName]"
+    }
+}
+
+# Clock report: insertion delay and skew at each corner
+proc flow_report_clock {stage} {
+    set path [flow_dir]/reports/$stage.txt
+    file mkdir [file dirname $path]
+    set channel [open $path w]
+    puts $channel "# $stage"
+    close $channel
+    foreach corner {slow fast} {
+        report_clock_latency -corner $corner -digits 1 >> $path
+        report_clock_skew -corner $corner -digits 1 >> $path
+        report_clock_skew -hold -corner $corner -digits 1 >> $path
+    }
+    puts "$stage: clock report in $path"
+}
+
+# Figures that the flow's own CI reads: constraints, placement, supplies, wiring, router markers and slack
+proc flow_checks {stage} {
+    set block [ord::get_db_block]
+    set dir [flow_dir]/reports
+    set figures {}
+
+    # Count endpoints and pins that the constraints leave untimed
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+    set untimed [llength [lsearch -all -inline -not [split [string trim $text] \n] {}]]
+    set channel [open $dir/${stage}_untimed.txt w]
+    puts $channel $text
+    close $channel
+    lappend figures untimed_lines $untimed
+
+    # Check placement and count macros that are not fixed inside the core
+    set illegal [catch {check_placement -report_file_name $dir/${stage}_placement.txt}]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            incr illegal
+        }
+    }
+    lappend figures illegal_placement $illegal
+
+    # Count supply pins on no net, and grids that fall apart
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach term [$inst getITerms] {
+            if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { incr unconnected }
+        }
+    }
+    foreach net {VDD VSS} {
+        set options {}
+        if {![llength [[$block findNet $net] getBTerms]]} { set options -dont_require_terminals }
+        if {[catch {check_power_grid -net $net -error_file $dir/${stage}_grid_$net.txt {*}$options}]} { incr unconnected }
+    }
+    lappend figures unconnected_supply $unconnected
+
+    # Count signal nets with pins to join and no wire
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    lappend figures unrouted_nets $unrouted
+    lappend figures wiring_faults [check_wiring]
+
+    # Count the router's markers
+    set markers 0
+    if {[file exists $dir/route_drc.rpt]} {
+        set channel [open $dir/route_drc.rpt]
+        foreach line [split [read $channel] \n] { if {[string match "violation type:*" [string trim $line]]} { incr markers } }
+        close $channel
+    }
+    lappend figures router_markers $markers
+
+    # Slack at each corner
+    lappend figures setup_slow_ps [format %.1f [flow_slack max slow]]
+    lappend figures setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
+    lappend figures hold_slow_ps [format %.1f [flow_slack min slow]]
+    lappend figures hold_fast_ps [format %.1f [flow_slack min fast]]
+
+    set channel [open $dir/${stage}_checks.txt w]
+    foreach {name value} $figures {
+        puts $channel "$name $value"
+        puts "$stage: $name $value"
+    }
+    close $channel
 }

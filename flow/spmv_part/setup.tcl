@@ -2,28 +2,32 @@
 
 set level spmv_part
 
-# Outline: 86.4 by 138.24 um, rows of 0.27 um, sites of 0.054 um, on the 0.144 um pitch that M3 and M5 share
-set die_area {0 0 86.4 138.24}
-set core_area {0.54 0.54 85.86 137.70}
+# Outline: 73.008 by 116.64 um, sized in the flow page from the routed area of the first full pass.
+# The width is a multiple of 0.432 um (sites and the M3 and M5 pitch), the height of 2.16 um (rows and M4).
+set die_area {0 0 73.008 116.64}
+set core_area {0.54 0.54 72.468 116.10}
 set utilization_target 62
 
-# Result banks: two facing pairs at the north edge, pins towards each pair's channel
+# Result banks: two facing pairs at the north edge, pins towards each pair's channel. The outer banks
+# stand at the core's edges, because rows left beside them would be too short for taps. The upright banks
+# stand 0.016 um off the M5 pitch, so that an M5 track runs just outside their pin edge, as it does for the
+# mirrored ones; on the pitch, the router reaches their pins by vias inside the bank, against its M4 rails.
 set bank_master fakeregfile_128x64
-set bank_y 103.68
+set bank_y 82.08
 set bank_places {
-    6.768  MY
-    28.08  R0
-    49.968 MY
-    71.28  R0
+    0.576  MY
+    21.904 R0
+    42.768 MY
+    64.096 R0
 }
 set bank_halo 1.08
 
 # Pins on the south edge: lanes in the middle, drain on the west side, credit and control on the east side
 set pin_layers {M3 M5}
 set pin_groups {
-    lanes   {18.0 68.4}  {clk wake lane_valid* lane_row* lane_value* lane_x* end_mark}
-    drain   {2.88 18.0}  {drain_req drain_index* drain_valid drain_data*}
-    control {68.4 83.52} {credit* done ready rst_n scan_en scan_in* scan_out*}
+    lanes   {16.2 59.04}  {clk wake lane_valid* lane_row* lane_value* lane_x* end_mark}
+    drain   {2.88 16.2}   {drain_req drain_index* drain_valid drain_data*}
+    control {59.04 70.56} {credit* done ready rst_n scan_en scan_in* scan_out*}
 }
 
 # Grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The M6 offset puts the straps 0.666 um plus
@@ -42,3 +46,13 @@ set scan_excluded {*sync*stage*}
 # Placement
 set place_density 0.66
 set slvt_cap 0.35
+
+# Clock tree: LVT buffers, skew bound for the port registers, hold margin for flat timing and extraction
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set bank_clock_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 20
+set hold_margin 10
+
+# Routing: fillers of every flavour after the route, since the rows take the flavour of their neighbours
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -7,7 +7,8 @@ set corner $::env(FLOW_CORNER)
 set dir [flow_dir]/views
 file mkdir $dir
 
-read_db [flow_dir]/place.odb
+# One corner a session, since with several loaded the fast view takes the slow clock-to-output
+read_db [flow_dir]/route.odb
 flow_read_libs $corner
 
 # Time the views from a copy of the constraints without driving cells, which the model would count into every arc
@@ -19,9 +20,9 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 set ::env(FLOW_SDC) $dir/views_$corner.sdc
-flow_read_constraints
+read_spef [flow_dir]/route.spef
+flow_read_constraints_on_tree
 
-estimate_parasitics -placement
 write_timing_model -library_name spmv_part_$corner -cell_name $level $dir/${level}_$corner.lib
 puts "views: wrote $dir/${level}_$corner.lib"
 

@@ -20,6 +20,14 @@ flow_routing_layers $level
 set blocks [flow_insts_of $block_master]
 set places [expr {[llength $block_columns] * [llength $block_rows] / 2}]
 if {[llength $blocks] != $places} { error "expected $places $block_master, found [llength $blocks]" }
+
+# Hold the partition's view to the outline that the settings assume
+set master [[ord::get_db] findMaster $block_master]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+if {abs([$master getWidth] - round($block_width * $units)) > 0 || abs([$master getHeight] - round($block_height * $units)) > 0} {
+    error "$block_master is [expr {[$master getWidth] / double($units)}] by [expr {[$master getHeight] / double($units)}] um, the settings assume $block_width by $block_height"
+}
+
 set index 0
 foreach {y orientation} $block_rows {
     foreach x $block_columns {

@@ -2,21 +2,42 @@
 
 set level spmv_top
 
-# Outline: two rows of four partitions, 12.096 um apart, around a spine of 90.18 um; x on the 0.432 um pitch of sites and pin tracks
-set die_area {0 0 457.92 367.74}
-set core_area {0.54 0.54 457.38 367.2}
+# Outline: two rows of four partitions around the spine, with the west and east zones beside them. The
+# partition's outline is that of its own settings; x stays on the 0.432 um pitch of sites and pin tracks.
 set block_master spmv_part
-set block_columns {45.792 144.288 242.784 341.28}
-set block_rows {
-    228.96 R0
-    0.54   MX
-}
+set block_width 73.008
+set block_height 116.64
+set channel_width 12.096
+set spine_height 90.18
+set west_width 45.792
+set east_width 30.24
 set block_halo 0.54
 
+set die_width [format %.3f [expr {$west_width + 4 * $block_width + 3 * $channel_width + $east_width}]]
+set die_height [format %.3f [expr {2 * $block_height + $spine_height + 1.08}]]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list 0.54 0.54 [format %.3f [expr {$die_width - 0.54}]] [format %.3f [expr {$die_height - 0.54}]]]
+
+# Partitions: the top row upright, the bottom row mirrored, so that every partition's pins face the spine
+set block_columns {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend block_columns [format %.3f [expr {$west_width + $column * ($block_width + $channel_width)}]]
+}
+set spine_y [format %.3f [expr {0.54 + $block_height}]]
+set block_rows [list [format %.3f [expr {$spine_y + $spine_height}]] R0 0.54 MX]
+
 # Spine between the rows, west zone for input, pairing and dispatch, east zone for the drain
-set spine {0.54 138.78 457.38 228.96}
-set west_zone {0.54 0.54 45.792 367.2}
-set east_zone {427.68 0.54 457.38 367.2}
+set spine_top [format %.3f [expr {$spine_y + $spine_height}]]
+set spine [list 0.54 $spine_y [lindex $core_area 2] $spine_top]
+set west_zone [list 0.54 0.54 $west_width [lindex $core_area 3]]
+set east_zone [list [format %.3f [expr {$die_width - $east_width}]] 0.54 {*}[lrange $core_area 2 3]]
+
+# Middle of each channel, west to east
+set channel_middles {}
+foreach column [lrange $block_columns 0 end-1] {
+    lappend channel_middles [expr {$column + $block_width + $channel_width / 2}]
+}
+lassign $channel_middles channel_0 channel_1 channel_2
 
 # Pins: streams on the west edge at the spine, drain on the east edge, AHB-Lite and the resets under the west zone,
 # the clock at the central channel, and each partition's scan ports at the foot of the channel beside it
@@ -29,18 +50,19 @@ proc partition_scan_ports {parts} {
     }
     return $names
 }
+proc span {from to} { list [format %.1f $from] [format %.1f $to] }
 set top_scan_ports {scan_en}
 for {set chain 32} {$chain < 40} {incr chain} { lappend top_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
 set pin_groups [list \
-    nonzero left   {124.0 244.0} {M4 M6} {nz_*} \
-    vector  left   {96.0 124.0}  {M4 M6} {vec_*} \
-    drain   right  {128.0 240.0} {M4 M6} {dr_*} \
-    ahb     bottom {2.0 44.0}    {M3 M5} {hclk hresetn rst_n hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hreadyout hrdata* hresp} \
-    scan_0  bottom {132.6 143.8} {M3 M5} [partition_scan_ports {0 4}] \
-    scan_1  bottom {231.1 235.6} {M3 M5} [partition_scan_ports {1 5}] \
-    clock   bottom {236.0 237.5} {M3 M5} {clk} \
-    scan_2  bottom {329.6 340.8} {M3 M5} [partition_scan_ports {2 6}] \
-    test    bottom {428.0 456.5} {M3 M5} [concat [partition_scan_ports {3 7}] $top_scan_ports] \
+    nonzero left   [span [expr {$spine_y - 14.8}] [expr {$spine_top + 15.0}]] {M4 M6} {nz_*} \
+    vector  left   [span [expr {$spine_y - 42.8}] [expr {$spine_y - 14.8}]]  {M4 M6} {vec_*} \
+    drain   right  [span [expr {$spine_y - 10.8}] [expr {$spine_top + 11.0}]] {M4 M6} {dr_*} \
+    ahb     bottom {2.0 44.0} {M3 M5} {hclk hresetn rst_n hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hreadyout hrdata* hresp} \
+    scan_0  bottom [span [expr {$channel_0 - 5.6}] [expr {$channel_0 + 5.6}]] {M3 M5} [partition_scan_ports {0 4}] \
+    scan_1  bottom [span [expr {$channel_1 - 5.6}] [expr {$channel_1 - 1.1}]] {M3 M5} [partition_scan_ports {1 5}] \
+    clock   bottom [span [expr {$channel_1 - 0.7}] [expr {$channel_1 + 0.7}]] {M3 M5} {clk} \
+    scan_2  bottom [span [expr {$channel_2 - 5.6}] [expr {$channel_2 + 5.6}]] {M3 M5} [partition_scan_ports {2 6}] \
+    test    bottom [span [expr {$die_width - $east_width + 0.4}] [expr {$die_width - 1.4}]] {M3 M5} [concat [partition_scan_ports {3 7}] $top_scan_ports] \
 ]
 
 # Grid: the zones' M1 and M2 rails and M5 and M6 straps as in the partition, M8 and M9 mesh over the die
@@ -62,3 +84,12 @@ set scan_excluded {*sync*stage*}
 set utilization_target 70
 set place_density 0.6
 set slvt_cap 0.35
+
+# Clock tree: LVT buffers, skew bound for the port registers, hold margin for extraction
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
+set hold_margin 10
+
+# Routing: fillers of every flavour after the route, since the rows take the flavour of their neighbours
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

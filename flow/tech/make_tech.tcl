@@ -185,6 +185,10 @@ foreach {corner tag} $corners {
 }
 append text "set tech(macro_libs) [list [list $macro_lib]]\n"
 append text "set tech(rules) [list $rules]\n"
+set cell_gds {}
+foreach flavour $flavours { lappend cell_gds [lindex [glob $platform/gds/asap7sc7p5t_28_${flavour}_*.gds] 0] }
+append text "set tech(cell_gds) [list $cell_gds]\n"
+append text "set tech(layers) [list $platform/KLayout/asap7.lyt]\n"
 append text "set tech(site) asap7sc7p5t\n"
 append text "set tech(tap) TAPCELL_ASAP7_75t_L\n"
 append text "set tech(tie_high) {TIEHIx1_ASAP7_75t_L H}\n"
@@ -208,4 +212,6 @@ append text "TECH_MACRO_LIB := $macro_lib\n"
 append text "TECH_MACRO_LEF := $macro_lef\n"
 append text "TECH_LEF := $tech_lef\n"
 append text "TECH_CELL_LEFS := $cell_lefs\n"
+append text "TECH_CELL_GDS := $cell_gds\n"
+append text "TECH_LAYERS := $platform/KLayout/asap7.lyt\n"
 write_file $out/tech.mk $text

@@ -1,0 +1,39 @@
+# spmv_part clock tree
+
+source flow/lib/common.tcl
+source flow/spmv_part/setup.tcl
+
+# Read the placement at both corners
+read_db [flow_dir]/place.odb
+flow_read_corners
+flow_read_constraints
+flow_routing_layers $level
+
+# Take the banks off the clock net, since the tree builder would give them a macro tree of their own, clocked early
+set detached [flow_detach_clock_pins $bank_master {rclk wclk}]
+
+# Build the tree from the clock pin; the root gate's enable register is balanced with the gated registers
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Hang the banks on the register tree and legalize
+flow_attach_clock_pins $detached $bank_clock_buffer
+detailed_placement
+
+# Time with propagated clocks and port delays from the mean arrival
+estimate_parasitics -placement
+flow_read_constraints_on_tree
+flow_report_clock cts_tree
+
+# Repair setup, then hold at both corners
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+flow_report_clock cts_clock
+flow_report cts
+flow_save cts

@@ -1,0 +1,35 @@
+# spmv_top clock tree
+
+source flow/lib/common.tcl
+source flow/spmv_top/setup.tcl
+
+# Read the placement at both corners, the partitions by their routed views
+read_db [flow_dir]/place.odb
+flow_read_corners
+flow_read_constraints
+flow_routing_layers $level
+
+# Build the trees from the clock pins. The core clock enters at the foot of the central channel and runs up it
+# to the spine; each partition's clock pin is balanced against the insertion delay that its view gives.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+detailed_placement
+
+# Time with propagated clocks and port delays from the mean arrival
+estimate_parasitics -placement
+flow_read_constraints_on_tree
+flow_report_clock cts_tree
+
+# Repair setup, then hold at both corners
+repair_design
+detailed_placement
+estimate_parasitics -placement
+flow_hook top_repair
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+flow_report_clock cts_clock
+flow_report cts
+flow_save cts
