@@ -46,17 +46,30 @@ proc scan_gate_enables {scan_enable} {
     puts "scan: $moved clock gates given scan_en as test enable"
 }
 
-# Remove a tie cell and its net once nothing reads them
+# Remove the ties and buffers that drove a port before stitching, once nothing reads them
+# The tied-low scan outputs of the RTL reach their ports through buffers. Left behind, such a
+# buffer keeps driving a net with the port's name, which the written netlist joins to the port.
 proc scan_drop_dead_tie {net} {
-    set driver ""
-    set loads 0
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+        }
+        if {$loads || [llength [$net getBTerms]]} return
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} return
+        set next "NULL"
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} { set next [$input getNet] }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
     }
-    if {$loads || [llength [$net getBTerms]]} return
-    if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} return
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
 }
 
 # Clock port that drives a clock pin, through buffers, inverters and clock gates
