@@ -67,8 +67,8 @@
     "plusargs": [
       "+test=workload +case=workload +seed=1",
       "+test=directed +case=smoke,r1_order,r3_shared_word,r4_tail,r6_column_order,same_row,hazard_gap,drain_stall +seed=2",
-      "+test=directed +case=r7_limits,r8_vector_length,r10_pattern,vec_short_order +seed=3",
-      "+test=directed +case=errors,fp_edge,empty_job,late_columns,one_partition +seed=4",
+      "+test=directed +case=r7_limits,r8_vector_length,r10_pattern,vec_short_order,crowding +seed=3",
+      "+test=directed +case=errors,fp_edge,empty_job,late_columns,one_partition,special_values +seed=4",
       "+test=backpressure +case=smoke,r1_order,r3_shared_word,r4_tail,r6_column_order,same_row,r8_vector_length,hazard_gap,drain_stall +seed=5",
       "+test=backpressure +case=errors,fp_edge,empty_job,late_columns,r10_pattern,vec_short_order,one_partition,r7_limits +seed=6",
       "+test=backpressure +case=workload +seed=12",

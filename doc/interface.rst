@@ -337,7 +337,7 @@ Each is released inside the block through a synchronizer of its own domain.
 An AHB transfer may start in the first ``hclk`` cycle after ``hresetn`` rises.
 Its address phase is always taken, and its data phase is held with ``hreadyout`` low until the rest of the port has left reset.
 The first beat on a stream can be taken in the first cycle in which the ready rises.
-Any clock may run or stop during reset.
+The minimum length counts edges of the reset's own clock, which must run while its reset is asserted; the other clock may run or stop.
 
 Timing at the ports
 -------------------

@@ -60,8 +60,8 @@ module spmv_part_tb;
   real clk_period_ns = 0.909;
   logic [31:0] random_state = 32'h9;
 
-  // expected sums, kept as the integers that the FP32 values represent
-  longint sums [ROWS];
+  // expected sums
+  logic [31:0] sums [ROWS];
 
   // the cycle after the current one, so that wake leads it by one cycle
   logic [PORT_LANES-1:0]                next_valid = '0;
@@ -95,6 +95,7 @@ module spmv_part_tb;
   logic previous_done = 1'b0;
   int progress = 0;
   bit stop_traffic = 0;
+  longint stop_cycle = -1;
 
   initial begin
     int total_ps;
@@ -226,6 +227,13 @@ module spmv_part_tb;
     drain_pipe_word[0] = int'(drain_index);
   end
 
+  // stop the traffic of a job at a chosen cycle
+  always @(posedge clk) begin
+    if (stop_cycle >= 0 && cycle >= stop_cycle) begin
+      stop_traffic = 1;
+    end
+  end
+
   // move the staged cycle to the pins and stage the next one
   task automatic step(input logic [PORT_LANES-1:0] valid, input logic [PORT_LANES*LOCAL_ROW_BITS-1:0] rows,
                       input logic [PORT_LANES*32-1:0] values, input logic [PORT_LANES*32-1:0] xs,
@@ -256,7 +264,7 @@ module spmv_part_tb;
   endtask
 
   // one cycle of up to three lanes, applied to the model in lane order
-  task automatic send(input int count, input int rows [3], input longint values [3], input longint xs [3],
+  task automatic send(input int count, input int rows [3], input logic [31:0] values [3], input logic [31:0] xs [3],
                       input bit end_flag);
     logic [PORT_LANES-1:0] valid;
     logic [PORT_LANES*LOCAL_ROW_BITS-1:0] row_bits;
@@ -272,9 +280,9 @@ module spmv_part_tb;
     for (int j = 0; j < count; j++) begin
       valid[j] = 1'b1;
       row_bits[LOCAL_ROW_BITS*j +: LOCAL_ROW_BITS] = LOCAL_ROW_BITS'(rows[j]);
-      value_bits[32*j +: 32] = single_of_integer(values[j]);
-      x_bits[32*j +: 32] = single_of_integer(xs[j]);
-      sums[rows[j]] = round_single(sums[rows[j]] + round_single(values[j] * xs[j]));
+      value_bits[32*j +: 32] = values[j];
+      x_bits[32*j +: 32] = xs[j];
+      sums[rows[j]] = fp_add(sums[rows[j]], fp_mul(values[j], xs[j]));
     end
     for (int j = count; j < PORT_LANES; j++) begin
       row_bits[LOCAL_ROW_BITS*j +: LOCAL_ROW_BITS] = LOCAL_ROW_BITS'(draw(ROWS));
@@ -291,11 +299,11 @@ module spmv_part_tb;
 
   task automatic send_one(input int row, input longint value, input longint x);
     int rows [3];
-    longint values [3];
-    longint xs [3];
+    logic [31:0] values [3];
+    logic [31:0] xs [3];
     rows = '{row, 0, 0};
-    values = '{value, 0, 0};
-    xs = '{x, 0, 0};
+    values = '{single_of_integer(value), 0, 0};
+    xs = '{single_of_integer(x), 0, 0};
     send(1, rows, values, xs, 1'b0);
   endtask
 
@@ -322,14 +330,29 @@ module spmv_part_tb;
   endtask
 
   // request every word with random gaps and compare, clearing the model behind
-  task automatic drain_all(input string name, input int max_gap);
+  task automatic drain_all(input string name, input int max_gap, input bit shuffled = 0);
+    int order [WORDS];
+    int other;
+    int k;
     where = name;
-    $display("[%t] %s: drain", $realtime, name);
-    for (int k = 0; k < WORDS; k++) begin
-      drain_expected[drain_tail % WORDS] = {single_of_integer(sums[2 * k + 1]), single_of_integer(sums[2 * k])};
+    $display("[%t] %s: drain%s", $realtime, name, shuffled ? " in a random order" : "");
+    for (int i = 0; i < WORDS; i++) begin
+      order[i] = i;
+    end
+    if (shuffled) begin
+      for (int i = WORDS - 1; i > 0; i--) begin
+        other = draw(i + 1);
+        k = order[i];
+        order[i] = order[other];
+        order[other] = k;
+      end
+    end
+    for (int i = 0; i < WORDS; i++) begin
+      k = order[i];
+      drain_expected[drain_tail % WORDS] = {sums[2 * k + 1], sums[2 * k]};
       drain_tail++;
-      sums[2 * k] = 0;
-      sums[2 * k + 1] = 0;
+      sums[2 * k] = 32'h0;
+      sums[2 * k + 1] = 32'h0;
       step('0, '0, '0, '0, 1'b0, 1'b1, DRAIN_INDEX_BITS'(k));
       if (max_gap > 0 && draw(3) == 0) begin
         idle(draw(max_gap + 1));
@@ -365,7 +388,7 @@ module spmv_part_tb;
     release_cycle = cycle;
     ready_cycle = -1;
     for (int r = 0; r < ROWS; r++) begin
-      sums[r] = 0;
+      sums[r] = 32'h0;
     end
     drain_head = 0;
     drain_tail = 0;
@@ -387,8 +410,8 @@ module spmv_part_tb;
     longint start;
     longint cycles;
     int rows [3];
-    longint values [3];
-    longint xs [3];
+    logic [31:0] values [3];
+    logic [31:0] xs [3];
     int count;
     int left;
     where = $sformatf("row %0d back to back", row);
@@ -400,8 +423,8 @@ module spmv_part_tb;
     while (left > 0) begin
       count = left < 3 ? left : 3;
       for (int j = 0; j < 3; j++) begin
-        values[j] = (draw(2) == 0) ? longint'(1 + draw(3)) : -longint'(1 + draw(3));
-        xs[j] = longint'(1 + 2 * draw(2));
+        values[j] = single_of_integer((draw(2) == 0) ? longint'(1 + draw(3)) : -longint'(1 + draw(3)));
+        xs[j] = single_of_integer(longint'(1 + 2 * draw(2)));
       end
       send(count, rows, values, xs, 1'b0);
       left -= count;
@@ -424,7 +447,7 @@ module spmv_part_tb;
     where = "neighbours";
     $display("[%t] rows sharing a word or a bank, spaced 0 to 10 cycles", $realtime);
     for (int spacing = 0; spacing <= 10; spacing++) begin
-      base = 16 * draw(ROWS / 16);
+      base = spacing == 0 ? 0 : 16 * draw(ROWS / 16);
       send_one(base, 1 + draw(7), 1 + draw(5));
       idle(spacing);
       send_one(base + 1, 1 + draw(7), 1 + draw(5));
@@ -442,8 +465,8 @@ module spmv_part_tb;
   // random rows in every bank, random lane counts and gaps
   task automatic test_random(input int lanes, input int max_gap, input string name, output bit ended);
     int rows [3];
-    longint values [3];
-    longint xs [3];
+    logic [31:0] values [3];
+    logic [31:0] xs [3];
     int count;
     int left;
     where = name;
@@ -457,8 +480,16 @@ module spmv_part_tb;
       end
       for (int j = 0; j < 3; j++) begin
         rows[j] = draw(8) == 0 ? 1020 + draw(4) : draw(ROWS);
-        values[j] = (draw(2) == 0) ? longint'(1 + draw(8)) : -longint'(1 + draw(8));
-        xs[j] = longint'(1 + draw(8));
+        values[j] = single_of_integer((draw(2) == 0) ? longint'(1 + draw(8)) : -longint'(1 + draw(8)));
+        xs[j] = single_of_integer(longint'(1 + draw(8)));
+
+        // every fourth operand with a full mantissa, so that every bit of the lanes is used
+        if (draw(4) == 0) begin
+          values[j] = {values[j][31:23], 23'(random_step(random_state))};
+        end
+        if (draw(4) == 0) begin
+          xs[j] = {xs[j][31:23], 23'(random_step(random_state))};
+        end
       end
       left -= count;
       if (left == 0 && draw(2) == 0) begin
@@ -473,6 +504,50 @@ module spmv_part_tb;
     end
   endtask
 
+  // operands at the edges of FP32: infinities, NaNs, zeros of both signs, subnormals, the largest
+  // and smallest normals, and values just below one and below two
+  function automatic logic [31:0] special_operand();
+    logic [31:0] table_of [16];
+    logic [31:0] word;
+    table_of = '{32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'hFF81_2345, 32'h0000_0000, 32'h8000_0000,
+                 32'h0000_0001, 32'h8040_0000, 32'h0080_0000, 32'h3F7F_FFFF, 32'h7F7F_FFFF, 32'h7F00_0000,
+                 32'h3F00_0000, 32'h0D80_0000, 32'hBFFF_FFFF, 32'h3F80_0000};
+    word = table_of[draw(16)];
+    if (draw(4) == 0) begin
+      word = random_step(random_state);
+    end
+    return word;
+  endfunction
+
+  // special operands in every pipe, each row taking two or three of them
+  task automatic test_special(input int cycles, input string name);
+    int rows [3];
+    logic [31:0] values [3];
+    logic [31:0] xs [3];
+    int base;
+    where = name;
+    $display("[%t] %s: %0d cycles of special operands", $realtime, name, cycles);
+    for (int c = 0; c < cycles; c++) begin
+      base = draw(ROWS);
+      for (int j = 0; j < 3; j++) begin
+        rows[j] = (draw(3) == 0) ? base : draw(64);
+        values[j] = special_operand();
+        xs[j] = special_operand();
+      end
+      send(3, rows, values, xs, 1'b0);
+    end
+
+    // sums that overflow to infinity and that fall below 2^-126
+    rows = '{64, 64, 65};
+    values = '{32'h7F7F_FFFF, 32'h7F7F_FFFF, 32'h0080_0001};
+    xs = '{32'h3F80_0000, 32'h3F80_0000, 32'h3F80_0000};
+    send(3, rows, values, xs, 1'b0);
+    rows = '{65, 66, 66};
+    values = '{32'h8080_0000, 32'h0080_0000, 32'h8080_0000};
+    send(3, rows, values, xs, 1'b0);
+    end_job(name);
+  endtask
+
   // finish a job whose end marker may already have gone with its last lanes
   task automatic close_job(input string name, input bit ended, input int pulses);
     if (ended) begin
@@ -484,6 +559,7 @@ module spmv_part_tb;
 
   initial begin
     int pulses;
+    int row;
     bit ended;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("seed=%d", seed));
@@ -500,9 +576,12 @@ module spmv_part_tb;
     end_job("empty job after reset");
     drain_all("after reset", 0);
 
-    // one row with the queue full
-    test_one_row(draw(ROWS), 95);
+    // one row with the queue full, then the row with every address bit inverted
+    row = (seed % 2 == 1) ? 0 : draw(ROWS);
+    test_one_row(row, 95);
     drain_all("one row", 2);
+    test_one_row(row ^ (ROWS - 1), 95);
+    drain_all("inverted row", 0);
 
     // shared words and banks
     test_neighbours();
@@ -517,6 +596,10 @@ module spmv_part_tb;
     end_job("empty job after the drain");
     drain_all("cleared behind the read", 0);
 
+    // special operands, drained in a random order
+    test_special(400, "special operands");
+    drain_all("special operands", 1, 1);
+
     // the same job twice gives the same words
     for (int round = 0; round < 2; round++) begin
       random_state = 32'(seed) * 32'h0101_0101 ^ 32'h0000_0B22;
@@ -529,13 +612,9 @@ module spmv_part_tb;
     // reset in mid-traffic loses every sum
     random_state = 32'(seed) * 32'h0F0F_0F0F ^ 32'h0000_0C33;
     stop_traffic = 0;
-    fork
-      test_random(600, 1, "traffic before a reset", ended);
-      begin
-        repeat (100 + draw(100)) @(posedge clk);
-        stop_traffic = 1;
-      end
-    join
+    stop_cycle = cycle + 100 + draw(100);
+    test_random(600, 1, "traffic before a reset", ended);
+    stop_cycle = -1;
     stop_traffic = 0;
     reset_partition(RESET_CYCLES, 1);
     end_job("empty job after a reset");

@@ -123,6 +123,135 @@ package spmv_tb_pkg;
     return {negative, 8'(top + 127), mantissa[22:0]};
   endfunction
 
+  // FP32 arithmetic of the interface: subnormal inputs as zero, products rounded with an unbounded
+  // exponent, results below 2^-126 flushed to zero of the same sign, one quiet NaN
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+
+  function automatic bit is_nan(input logic [31:0] word);
+    return word[30:23] == 8'hFF && word[22:0] != 0;
+  endfunction
+
+  function automatic logic [31:0] pack_rounded(input bit sign, input logic [127:0] magnitude, input int exponent);
+    /* verilator no_inline_task */
+    logic [127:0] kept;
+    logic [127:0] rest;
+    logic [127:0] half;
+    int width;
+    int shift;
+    int biased;
+    width = 0;
+    for (int i = 0; i < 128; i++) begin
+      if (magnitude[i]) begin
+        width = i + 1;
+      end
+    end
+    if (width > 24) begin
+      shift = width - 24;
+      kept = magnitude >> shift;
+      rest = magnitude & ((128'd1 << shift) - 1);
+      half = 128'd1 << (shift - 1);
+      if (rest > half || (rest == half && kept[0])) begin
+        kept = kept + 1;
+        if (kept[24]) begin
+          kept = kept >> 1;
+          shift++;
+        end
+      end
+      exponent += shift;
+    end else begin
+      kept = magnitude << (24 - width);
+      exponent -= 24 - width;
+    end
+    biased = exponent + 23 + 127;
+    if (biased >= 255) begin
+      return {sign, 8'hFF, 23'h0};
+    end
+    if (biased <= 0) begin
+      return {sign, 31'h0};
+    end
+    return {sign, 8'(biased), kept[22:0]};
+  endfunction
+
+  function automatic logic [31:0] fp_mul(input logic [31:0] a, input logic [31:0] b);
+    /* verilator no_inline_task */
+    logic [127:0] significand;
+    bit sign;
+    if (is_nan(a) || is_nan(b)) begin
+      return QUIET_NAN;
+    end
+    sign = a[31] ^ b[31];
+    if (a[30:23] == 8'hFF || b[30:23] == 8'hFF) begin
+      if (a[30:23] == 8'h00 || b[30:23] == 8'h00) begin
+        return QUIET_NAN;
+      end
+      return {sign, 8'hFF, 23'h0};
+    end
+    if (a[30:23] == 8'h00 || b[30:23] == 8'h00) begin
+      return {sign, 31'h0};
+    end
+    significand = 128'({1'b1, a[22:0]}) * 128'({1'b1, b[22:0]});
+    return pack_rounded(sign, significand, int'(a[30:23]) + int'(b[30:23]) - 300);
+  endfunction
+
+  function automatic logic [31:0] fp_add(input logic [31:0] a, input logic [31:0] b);
+    /* verilator no_inline_task */
+    logic [127:0] term_a;
+    logic [127:0] term_b;
+    logic [127:0] total;
+    int low;
+    bit sign;
+    if (is_nan(a) || is_nan(b)) begin
+      return QUIET_NAN;
+    end
+
+    // infinities, then zeros
+    if (a[30:23] == 8'hFF && b[30:23] == 8'hFF) begin
+      return a[31] == b[31] ? a : QUIET_NAN;
+    end
+    if (a[30:23] == 8'hFF) begin
+      return a;
+    end
+    if (b[30:23] == 8'hFF) begin
+      return b;
+    end
+    if (a[30:23] == 8'h00 && b[30:23] == 8'h00) begin
+      return {a[31] & b[31], 31'h0};
+    end
+    if (a[30:23] == 8'h00) begin
+      return b;
+    end
+    if (b[30:23] == 8'h00) begin
+      return a;
+    end
+
+    // An operand more than 60 binades below the other cannot move the rounded sum.
+    if (int'(a[30:23]) > int'(b[30:23]) + 60) begin
+      return a;
+    end
+    if (int'(b[30:23]) > int'(a[30:23]) + 60) begin
+      return b;
+    end
+
+    // exact sum of two normals
+    low = int'(a[30:23]) < int'(b[30:23]) ? int'(a[30:23]) : int'(b[30:23]);
+    term_a = 128'({1'b1, a[22:0]}) << (int'(a[30:23]) - low);
+    term_b = 128'({1'b1, b[22:0]}) << (int'(b[30:23]) - low);
+    if (a[31] == b[31]) begin
+      total = term_a + term_b;
+      sign = a[31];
+    end else if (term_a >= term_b) begin
+      total = term_a - term_b;
+      sign = a[31];
+    end else begin
+      total = term_b - term_a;
+      sign = b[31];
+    end
+    if (total == 0) begin
+      return 32'h0000_0000;
+    end
+    return pack_rounded(sign, total, low - 150);
+  endfunction
+
   function automatic int count_ones(input logic [15:0] bits);
     /* verilator no_inline_task */
     int total;

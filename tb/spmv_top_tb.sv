@@ -281,6 +281,193 @@ module spmv_top_tb;
     return 1;
   endfunction
 
+  // cases that the bench builds itself, with sums from its own FP32 model
+  logic [31:0] built_x [64];
+  logic [31:0] built_sums [MAX_ROWS];
+  logic [1040:0] built_beat;
+  int built_nz = 0;
+  int built_vec = 0;
+  int built_dr = 0;
+  int built_column = 0;
+  int built_lanes = 0;
+
+  function automatic void clear_built_beat();
+    for (int w = 0; w < 32; w++) begin
+      built_beat[32*w +: 32] = random_step(random_state);
+    end
+    built_beat[1040:1024] = '0;
+  endfunction
+
+  // start a job whose vector is built_x
+  function automatic void begin_built_job(input int rows, input int cols);
+    int job;
+    int beats;
+    logic [255:0] vector;
+    job = jobs_in_case;
+    beats = (cols + 7) / 8;
+    job_rows_m1[job] = 32'(rows - 1);
+    job_cols_m1[job] = 32'(cols - 1);
+    job_nz_first[job] = built_nz;
+    job_vec_first[job] = built_vec;
+    job_vec_beats[job] = beats;
+    job_dr_first[job] = built_dr;
+    for (int k = 0; k < beats; k++) begin
+      for (int e = 0; e < 8; e++) begin
+        vector[32*e +: 32] = built_x[8 * k + e];
+      end
+      u_vec.beats[built_vec] = {k == beats - 1, vector};
+      built_vec++;
+    end
+    for (int r = 0; r < rows; r++) begin
+      built_sums[r] = 32'h0;
+    end
+    built_column = 0;
+    built_lanes = 0;
+    clear_built_beat();
+  endfunction
+
+  function automatic void put_lane(input int lane, input int row, input int column, input logic [31:0] value);
+    built_beat[64*lane +: 64] = {16'(column), 16'(row), value};
+    built_beat[1024 + lane] = 1'b1;
+  endfunction
+
+  // apply a beat to the model in lane order and store it
+  function automatic void push_beat(input bit last);
+    int row;
+    int column;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (built_beat[1024 + lane]) begin
+        row = int'(built_beat[64*lane + 32 +: 16]);
+        column = int'(built_beat[64*lane + 48 +: 16]);
+        if (column < built_column) begin
+          fail($sformatf("built case %s: column %0d after %0d", case_name, column, built_column));
+        end
+        built_column = column;
+        built_sums[row] = fp_add(built_sums[row], fp_mul(built_beat[64*lane +: 32], built_x[column]));
+        built_lanes++;
+      end
+    end
+    built_beat[1040] = last;
+    u_nz.beats[built_nz] = built_beat;
+    built_nz++;
+    clear_built_beat();
+  endfunction
+
+  // expected drain of the job, then its record
+  function automatic void end_built_job();
+    int job;
+    int rows;
+    int beats;
+    logic [511:0] drain;
+    job = jobs_in_case;
+    rows = int'(job_rows_m1[job]) + 1;
+    beats = (rows + 15) / 16;
+    for (int k = 0; k < beats; k++) begin
+      for (int e = 0; e < 16; e++) begin
+        drain[32*e +: 32] = (16 * k + e < rows) ? built_sums[16 * k + e] : 32'h0;
+      end
+      u_sink.expected[built_dr] = {k == beats - 1, drain};
+      built_dr++;
+    end
+    job_nz_beats[job] = built_nz - job_nz_first[job];
+    job_dr_beats[job] = beats;
+    job_error[job] = 4'b0000;
+    job_dropped[job] = 32'h0;
+    job_lanes[job] = built_lanes;
+    jobs_in_case++;
+  endfunction
+
+  // every pairing of special operands in every lane, so in both pipes of every partition, then
+  // a second product on every row for the adders
+  function automatic void build_special_values();
+    logic [31:0] xs [16];
+    logic [31:0] values [16];
+    xs = '{32'h7F80_0000, 32'hFF80_0000, 32'h7F81_2345, 32'h0000_0000, 32'h8000_0000, 32'h0000_0001,
+           32'h3F00_0000, 32'h0D80_0000, 32'h3F7F_FFFF, 32'h4040_0000, 32'h7F00_0000, 32'hBFC0_0000,
+           32'h3F80_0000, 32'h0080_0000, 32'h7F7F_FFFF, 32'h3F40_0000};
+    values = '{32'h7F80_0000, 32'hFF80_0000, 32'hFFC1_2345, 32'h0000_0000, 32'h8000_0000, 32'h8000_0003,
+               32'h3E80_0000, 32'h2180_0000, 32'h3F7F_FFFF, 32'hC040_0000, 32'h7F00_0000, 32'h3FC0_0000,
+               32'h0080_0000, 32'h7F7F_FFFF, 32'h4000_0000, 32'hBF00_0000};
+    for (int c = 0; c < 16; c++) begin
+      built_x[c] = xs[c];
+      built_x[16 + c] = xs[(5 * c + 3) % 16];
+    end
+    begin_built_job(4096, 32);
+    for (int b = 0; b < 256; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        put_lane(i, 16 * b + i, b / 16, values[(b + i) % 16]);
+      end
+      push_beat(1'b0);
+    end
+    for (int b = 0; b < 256; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        put_lane(i, 16 * b + (i + 5) % 16, 16 + b / 16, values[(3 * b + i) % 16]);
+      end
+      push_beat(b == 255);
+    end
+    end_built_job();
+  endfunction
+
+  // partitions run out of credits one after the other, then pairs of beats in which a newer
+  // lane sits in the slot of an older lane that is still waiting
+  function automatic void build_crowding();
+    int waiting;
+    int target;
+    int crowded;
+    int other;
+    int later;
+    int pairs;
+    pairs = 3500;
+    for (int c = 0; c < 8; c++) begin
+      built_x[c] = single_of_integer(c + 1);
+    end
+    begin_built_job(1024, 8);
+
+    // every lane of a beat on one partition
+    for (int p = 0; p < 8; p++) begin
+      for (int b = 0; b < 10; b++) begin
+        for (int i = 0; i < 16; i++) begin
+          put_lane(i, 8 * draw(8) + p, 0,
+                   draw(16) == 0 ? single_of_integer(64'd16777216) : single_of_integer(longint'(draw(15)) - 7));
+        end
+        push_beat(1'b0);
+      end
+    end
+
+    // The fourth lane of the crowded partition waits at position waiting, where the next beat
+    // puts the first lane of the target partition.
+    for (int n = 0; n < pairs; n++) begin
+      waiting = 3 + n % 13;
+      target = n % 8;
+      crowded = (target + 1 + (n / 8) % 7) % 8;
+      other = 0;
+      for (int i = 0; i < 16; i++) begin
+        if (i < 3 || i == waiting) begin
+          put_lane(i, 8 * draw(128) + crowded, 1 + (7 * n) / pairs, single_of_integer(longint'(draw(15)) - 7));
+        end else begin
+          put_lane(i, 8 * draw(128) + (crowded + 1 + other / 2) % 8, 1 + (7 * n) / pairs,
+                   single_of_integer(longint'(draw(15)) - 7));
+          other++;
+        end
+      end
+      push_beat(1'b0);
+      other = 0;
+      later = 0;
+      for (int i = 0; i < 16; i++) begin
+        if (i == waiting || (i > waiting && later < 2)) begin
+          put_lane(i, 8 * draw(128) + target, 1 + (7 * n) / pairs, single_of_integer(longint'(draw(15)) - 7));
+          later += int'(i > waiting);
+        end else begin
+          put_lane(i, 8 * draw(128) + (target + 1 + other % 7) % 8, 1 + (7 * n) / pairs,
+                   single_of_integer(longint'(draw(15)) - 7));
+          other++;
+        end
+      end
+      push_beat(n == pairs - 1);
+    end
+    end_built_job();
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
     int nz_total;
@@ -293,6 +480,19 @@ module spmv_top_tb;
     case_name = name;
     where = name;
     jobs_in_case = 0;
+    if (name == "special_values" || name == "crowding") begin
+      built_nz = 0;
+      built_vec = 0;
+      built_dr = 0;
+      if (name == "special_values") begin
+        build_special_values();
+      end else begin
+        build_crowding();
+      end
+      $display("[%t] case %s, built by the bench: %0d jobs, %0d nonzero beats, %0d vector beats, %0d drain beats",
+               $realtime, name, jobs_in_case, built_nz, built_vec, built_dr);
+      return;
+    end
     if (!readable({folder, "/jobs.hex"}) || !readable({folder, "/nz.hex"})
         || !readable({folder, "/vec.hex"}) || !readable({folder, "/dr.hex"})) begin
       fail($sformatf("case %s: files missing in %s", name, folder));
@@ -576,7 +776,6 @@ module spmv_top_tb;
 
   // byte lanes that a write of this size and offset touches
   function automatic logic [31:0] lane_mask(input logic [2:0] size, input logic [1:0] offset);
-    /* verilator no_inline_task */
     case (size)
       3'd0: return 32'h0000_00FF << (8 * offset);
       3'd1: return 32'h0000_FFFF << (8 * offset);
@@ -585,7 +784,6 @@ module spmv_top_tb;
   endfunction
 
   function automatic bit bad_transfer(input logic [2:0] size, input logic [1:0] offset);
-    /* verilator no_inline_task */
     return size > 3'd2 || (size == 3'd1 && offset[0]) || (size == 3'd2 && offset != 2'd0);
   endfunction
 
