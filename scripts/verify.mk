@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci cases cases-check model-check part-bench top-bench part-mutants top-mutants model model-fault
+.PHONY: ci cases cases-check model-check part-bench top-bench part-mutants top-mutants part-function top-function model model-fault
 
 # Run the README's test command
 ci:
@@ -30,6 +30,13 @@ part-mutants:
 
 top-mutants:
 	signoff run signoff/spmv_top.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants/spmv_top
+
+# Run the testbench with its mutants, as CI does
+part-function:
+	signoff run signoff/spmv_part.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_part
+
+top-function:
+	signoff run signoff/spmv_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_top
 
 # Model-check the protocol outside CI
 include model/murphi/model.mk

@@ -4,12 +4,12 @@
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
 
-# run the testbenches through the sign-off command
-step part-bench make part-bench
-step top-bench make top-bench
+# run the testbenches and their mutants through the sign-off command
+step part-function make part-function
+step top-function make top-function
 
-# take both levels through the flow
-step flow make place
+# take both levels through detailed routing and read the flow's reports
+step flow make flow-ci
 
 # hold each level's constraints and taps to the limits before routing
 step part-early make part-early
