@@ -1,3 +1,25 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 r001,spmv_part,place,34.8,0,,,,4895,runs/r001_first_placement.rst
-r001,spmv_top,place,20.2,0,,,,108453,runs/r001_first_placement.rst
+r001,spmv_top,place,20.2,0,,,,108627,runs/r001_first_placement.rst
+r002,spmv_part,cts,21.6,0,10.0,,,5026,runs/r002_partition_first_pass.rst
+r002,spmv_part,grt,14.4,0,10.5,0,,5052,runs/r002_partition_first_pass.rst
+r002,spmv_part,route,17.9,0,8.8,,0,5052,runs/r002_partition_first_pass.rst
+r003,spmv_part,route,,,,0,647,5015,runs/r003_bank_pin_access.rst
+r004,spmv_part,place,38.0,0,,,,4882,runs/r004_partition_routed.rst
+r004,spmv_part,cts,6.7,0,10.0,,,4996,runs/r004_partition_routed.rst
+r004,spmv_part,grt,11.3,0,10.0,0,,5015,runs/r004_partition_routed.rst
+r004,spmv_part,route,16.0,0,10.3,,0,5015,runs/r004_partition_routed.rst
+r004,spmv_part,signoff,21.5,0,10.1,,0,5015,runs/r004_partition_routed.rst
+r005,spmv_top,place,17.3,0,,,,81200,runs/r005_top_routed.rst
+r005,spmv_top,cts,7.6,0,10.0,,,81926,runs/r005_top_routed.rst
+r005,spmv_top,grt,4.9,0,10.1,0,,84017,runs/r005_top_routed.rst
+r005,spmv_top,route,27.3,0,8.4,,0,84017,runs/r005_top_routed.rst
+r006,spmv_part,place,37.6,0,,,,4884,runs/r006_rebuild.rst
+r006,spmv_part,cts,22.9,0,10.0,,,5004,runs/r006_rebuild.rst
+r006,spmv_part,grt,6.6,0,10.1,0,,5035,runs/r006_rebuild.rst
+r006,spmv_part,route,9.6,0,9.4,,0,5035,runs/r006_rebuild.rst
+r006,spmv_top,place,17.3,0,,,,81221,runs/r006_rebuild.rst
+r006,spmv_top,cts,-4.6,-20.9,10.0,,,81922,runs/r006_rebuild.rst
+r006,spmv_top,grt,4.7,0,10.1,0,,83750,runs/r006_rebuild.rst
+r006,spmv_top,route,30.9,0,9.2,,0,83750,runs/r006_rebuild.rst
+r007,spmv_part,route,8.1,0,9.0,,0,,runs/r007_partition_ir.rst

@@ -34,6 +34,9 @@ set pin_groups {
 # multiples of 2.7 um above the outline, so that the top's M8 straps land on them in both rows, the mirrored one too.
 set strap_pitch 5.4
 set m5_strap {0.12 0.675}
+
+# M5 straps at half the M6 pitch, so that the thin M1 and M2 rails carry current over 1.35 um at most
+set m5_pitch 2.7
 set m6_strap {0.288 0.27}
 
 # Scan: four chains on the core clock
