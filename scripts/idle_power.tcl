@@ -1,0 +1,19 @@
+# Standard-cell power of the activity windows
+
+source $::env(FLOW_TECH)/tech.tcl
+
+# Read the typical corner and the level's netlists
+foreach path $tech(libs,tt) { read_liberty $path }
+foreach path $tech(macro_libs) { read_liberty $path }
+foreach path $::env(POWER_NETLISTS) { read_verilog $path }
+link_design $::env(POWER_TOP)
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+# Report each window's power from its own activity
+foreach {window vcd} $::env(POWER_WINDOWS) {
+    read_vcd -scope $::env(POWER_SCOPE) $vcd
+    puts "POWER window $window"
+    report_activity_annotation
+    report_power
+}
