@@ -17,3 +17,7 @@ step top-early make top-early
 
 # hold the placed design to the floorplan and scan targets
 step layout-check make check
+
+# shift through every chain of the routed netlists and count SLVT cells
+step scan-check make check-scan CHECK_LAYOUT=route
+step slvt-check make check-slvt CHECK_LAYOUT=route
