@@ -104,7 +104,7 @@ part-cts: $(PART)/cts.odb
 $(PART)/grt.sha: $(PART)/cts.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/grt.tcl FORCE ; $(stamp)
 $(PART)/grt.odb: $(PART)/grt.sha
 	$(call run,part-grt,$(PART)/logs/grt.log,$(PART_ENV) $(PNR) flow/spmv_part/grt.tcl)
-	@grep -E "^grt: |overflow" $(PART)/logs/grt.log
+	@grep -E "^grt: |GRT-9011" $(PART)/logs/grt.log
 part-grt: $(PART)/grt.odb
 
 $(PART)/route.sha: $(PART)/grt.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/route.tcl FORCE ; $(stamp)
@@ -164,7 +164,7 @@ top-cts: $(TOP)/cts.odb
 $(TOP)/grt.sha: $(TOP)/cts.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/grt.tcl FORCE ; $(stamp)
 $(TOP)/grt.odb: $(TOP)/grt.sha
 	$(call run,top-grt,$(TOP)/logs/grt.log,$(TOP_ENV) $(PNR) flow/spmv_top/grt.tcl)
-	@grep -E "^grt: |overflow" $(TOP)/logs/grt.log
+	@grep -E "^grt: |GRT-9011" $(TOP)/logs/grt.log
 top-grt: $(TOP)/grt.odb
 
 $(TOP)/route.sha: $(TOP)/grt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/route.tcl FORCE ; $(stamp)

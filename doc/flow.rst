@@ -138,6 +138,8 @@ Floorplans
 The M6 straps of the partition start 0.666 um above its outline and repeat every 2.7 um, alternating VDD and VSS.
 With the spine at 90.18 um, a strap of the mirrored bottom row then lies at the same height, modulo 5.4 um, as one of the same net in the top row, so one set of M8 straps at 5.4 um reaches every partition by stacked vias.
 The rule holds for any partition height, because only the spine and the strap offset enter it.
+The stacked vias from M8 down to M6 take V6 cuts at 0.34 by 0.08 um, and the vias between M8 and M9 cuts at 0.114 um, because pdngen's default arrays set the cuts closer than the deck allows.
+The top's feed points, every other M9 strap of each rail every 43.2 um, are written to ``build/flow/spmv_top/power_sources.toml`` and stand in the top's sign-off configuration as its power sources.
 
 The upright banks stand 0.016 um off the 0.048 um M5 pitch.
 Their pins are 0.024 um wide at the bank's edge, and the bank's M4 supply rails start 0.048 um inside it.
@@ -264,7 +266,7 @@ The rows that ``signoff/pending`` may hold for the flow are ``flow-LEVEL-drc``, 
 Stage margins
 -------------
 
-Each stage must leave at least the setup slack below, at SS with OCV and uncertainty.
+Each stage must leave at least the setup slack below at the slow corner, with OCV and uncertainty, and its report prints its worst slack against the margin (``cts: setup margin -15 ps met by 21.7 ps``).
 
 .. list-table::
    :header-rows: 1
@@ -277,20 +279,60 @@ Each stage must leave at least the setup slack below, at SS with OCV and uncerta
      - 0 ps by the synthesis estimate
    * - placement
      - ideal clocks, placement estimates
-     - -45 ps
+     - +15 ps
    * - clock tree
      - propagated clocks, placement estimates
-     - -25 ps
+     - -15 ps
    * - global route
      - propagated clocks, global-route estimates
      - -10 ps
-   * - signed layout
-     - extracted parasitics
+   * - detailed route
+     - propagated clocks, the flow's extraction
+     - -5 ps
+   * - sign-off
+     - sign-off's extraction
      - 0 ps
 
-The placement margin is negative because its estimates leave out the repair that follows the clock tree, and the later stages tighten it to 0 ps at sign-off.
-Each stage's report states whether its margin was met (``STAGE: setup margin ... met``).
-The margins after placement are checked once those stages are in the flow.
+A stage's margin is the least change of the worst setup slack from that stage to sign-off over both levels, negated and rounded to the nearest 5 ps.
+The changes come from the first runs that reached sign-off's timing at each level, r004 for the partition and r005 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition WNS
+     - change to sign-off
+     - top WNS
+     - change to sign-off
+   * - placement
+     - 38.0 ps
+     - -16.5 ps
+     - 17.3 ps
+     - +21.5 ps
+   * - clock tree
+     - 6.7 ps
+     - +14.8 ps
+     - 7.6 ps
+     - +31.2 ps
+   * - global route
+     - 11.3 ps
+     - +10.2 ps
+     - 4.9 ps
+     - +33.9 ps
+   * - detailed route
+     - 16.0 ps
+     - +5.5 ps
+     - 27.3 ps
+     - +11.5 ps
+   * - sign-off
+     - 21.5 ps
+     -
+     - 38.8 ps
+     -
+
+Placement is the only stage with a positive margin, because the clock tree and its hold buffers come after it and cost the partition 31 ps that the later repairs won back only in part.
+Every later stage repairs again, so its slack rises towards sign-off and its margin is below 0.
+The margins rest on one run at each level, and you should derive them again from the next full pass.
 
 Checking a placed layout
 ------------------------

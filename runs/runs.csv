@@ -14,10 +14,12 @@ r005,spmv_top,place,17.3,0,,,,81200,runs/r005_top_routed.rst
 r005,spmv_top,cts,7.6,0,10.0,,,81926,runs/r005_top_routed.rst
 r005,spmv_top,grt,4.9,0,10.1,0,,84017,runs/r005_top_routed.rst
 r005,spmv_top,route,27.3,0,8.4,,0,84017,runs/r005_top_routed.rst
+r005,spmv_top,signoff,38.8,0,8.9,,,84017,runs/r005_top_routed.rst
 r006,spmv_part,place,37.6,0,,,,4884,runs/r006_rebuild.rst
 r006,spmv_part,cts,22.9,0,10.0,,,5004,runs/r006_rebuild.rst
 r006,spmv_part,grt,6.6,0,10.1,0,,5035,runs/r006_rebuild.rst
 r006,spmv_part,route,9.6,0,9.4,,0,5035,runs/r006_rebuild.rst
+r006,spmv_part,signoff,15.5,0,9.5,,0,5035,runs/r006_rebuild.rst
 r006,spmv_top,place,17.3,0,,,,81221,runs/r006_rebuild.rst
 r006,spmv_top,cts,-4.6,-20.9,10.0,,,81922,runs/r006_rebuild.rst
 r006,spmv_top,grt,4.7,0,10.1,0,,83750,runs/r006_rebuild.rst

@@ -130,7 +130,7 @@ proc flow_cap_slvt {cap} {
 }
 
 # Setup margin in ps that each stage must leave at the slow corner
-array set flow_margin {place -45 cts -25 grt -10 route 0}
+array set flow_margin {place 15 cts -15 grt -10 route -5}
 
 # Worst slack of one kind at one corner, in ps
 proc flow_slack {kind corner} {

@@ -46,14 +46,15 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8}
+# Cuts of the stacks from M6 to M8 at 0.34 by 0.08 um, since the default array puts V6 cuts closer than the deck allows
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
 
 # Cuts between M8 and M9 at 0.114 um, since the default array breaks the deck's spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: stacked vias from the M8 straps down to their M6 supply pins
 define_pdn_grid -name blocks -macro -cells $block_master -halo [list $block_halo $block_halo $block_halo $block_halo]
-add_pdn_connect -grid blocks -layers {M6 M8}
+add_pdn_connect -grid blocks -layers {M6 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 
