@@ -145,3 +145,8 @@ Found by the reference model
      - minor
      - None needed: the floor of 12 applies to the random-row workload, where no partition gets more than its share. The R10 pattern is judged bit-exact and its rate is only printed.
      - case ``r10_pattern``; rate model ``model/spmv_rate.py`` (13.5 on the workload, 8.1 on the pattern)
+   * - M2
+     - Trial synthesis of the top gives about 64,000 cells against the plan's 32,000, because about 16,000 register bits follow from the plan's buffer and slot widths.
+     - minor
+     - None to the widths, which the throughput needs. The count is recorded, and the top stays within the specification's ceiling of 64,000.
+     - ``runs/r000_first_synthesis.rst``; sign-off size check

@@ -1,4 +1,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+r000,spmv_part,synth,,,,,,4291.5,runs/r000_first_synthesis.rst
+r000,spmv_top,synth,,,,,,50107,runs/r000_first_synthesis.rst
 r001,spmv_part,place,34.8,0,,,,4895,runs/r001_first_placement.rst
 r001,spmv_top,place,20.2,0,,,,108627,runs/r001_first_placement.rst
 r002,spmv_part,cts,21.6,0,10.0,,,5026,runs/r002_partition_first_pass.rst
