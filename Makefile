@@ -212,3 +212,4 @@ FORCE:
 # Verification, CI and the project's own checks
 include scripts/verify.mk
 -include scripts/checks.mk
+-include scripts/timing.mk

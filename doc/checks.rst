@@ -121,3 +121,171 @@ The figure is final only on the final netlist.
 
 The check was seen to fail on copies of the placed netlists with every clock gate forced open, because the registers behind inferred gates then load in every cycle and the workload run fails (``idle_power: workload run failed``).
 With only the partitions' entry gates and the top's three zone gates forced open, the workload still passes and idle power rises from 1.3% to 13.7% of full load (12.4 mW against 90.2 mW), which is still within the limit, so the limit itself has not yet been seen to trip.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` runs ``scripts/flat_timing``, which times the whole design with every partition opened, since the sign-off run times the top on the partition's Liberty view alone.
+The script writes each level's netlist from its routed database into ``build/timing/netlists/`` through ``tools/hooks/sim_netlist``, when the database is newer than the netlist.
+OpenSTA then links ``spmv_top`` with ``spmv_part`` as a module and reads the top's ``route.spef`` and, with ``-path``, the partition's ``route.spef`` for each of ``u_part0`` to ``u_part7``.
+It reads the kit's Liberty of one corner and the result banks' Liberty, and the top's constraints of one mode, with the clocks propagated and the port delays counted from the mean clock arrival, as in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - FF
+   * - ``func``
+     - setup and hold
+     - hold
+   * - ``shift``
+     - setup and hold
+     - hold
+
+Each mode and corner runs in a session of its own, four at once with one thread each, and leaves its log and its worst paths in ``build/timing/``.
+The flow extracts one RC set for ASAP7, so each level's ``route.spef`` is read at both corners, and the script says so in its output.
+For every check it prints WNS and TNS, and the worst path through a pin of any partition, which is a path across the boundary in one direction or the other.
+The check fails on negative slack in any session, and on a session that stops, times out after 40 minutes or leaves out a figure.
+
+Parasitic correlation
+---------------------
+
+``make check-rc`` runs ``scripts/rc_correlation`` on the routed partition.
+It holds the flow's estimates to the extraction that sign-off reads, in two ways.
+
+The first part compares the resistance and capacitance per um of each routing layer.
+The script sums, for every signal net of ``route.def``, the wire length on each layer and the vias on each cut, and reads the net's total capacitance and summed resistance from ``route.spef``.
+A least-squares fit over all nets then gives the extracted resistance and capacitance per um of each layer, with a term for each via cut, and the script divides the values of ``build/flow/tech/rc.tcl`` (the ``set_layer_rc`` lines) by the fit.
+Clock nets with a non-default rule are left out, because their spacing differs.
+M1 carries only via landings in the DEF and is not judged.
+
+The second part compares endpoint slack.
+The partition's ``grt.odb`` is timed with parasitics estimated from its global routes (``estimate_parasitics -global_routing``), and its ``route.odb`` with ``route.spef``, both at SS with ``constraints/spmv_part/func.sdc`` and the clocks propagated.
+Each session runs in the layout tool through ``tools/hooks/layout_run`` and writes the worst setup slack of every endpoint.
+The script takes the 500 worst endpoints of each session and compares the two slacks of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - estimated over extracted R and C per um, M2 to M6
+     - within 5%
+   * - global-route slack less extracted slack, 500 worst endpoints of each stage
+     - within 30 ps at every endpoint
+
+``--skip-slack`` runs the first part alone, and ``--def``, ``--spef`` and ``--rc`` name other inputs.
+
+On the current routed partition the check fails on the layer figures and passes on slack.
+The fit of 22,975 signal nets gives these values, with R in ohm per um and C in fF per um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire um
+     - R estimate
+     - R extracted
+     - ratio
+     - C estimate
+     - C extracted
+     - ratio
+   * - M2
+     - 23,797
+     - 46.23
+     - 29.64
+     - 1.560
+     - 0.1845
+     - 0.1899
+     - 0.972
+   * - M3
+     - 47,851
+     - 36.33
+     - 31.26
+     - 1.162
+     - 0.1540
+     - 0.1675
+     - 0.919
+   * - M4
+     - 34,902
+     - 20.31
+     - 18.04
+     - 1.126
+     - 0.1894
+     - 0.1760
+     - 1.076
+   * - M5
+     - 26,501
+     - 19.30
+     - 19.00
+     - 1.016
+     - 0.1716
+     - 0.1872
+     - 0.917
+   * - M6
+     - 17,232
+     - 11.86
+     - 11.88
+     - 0.999
+     - 0.1761
+     - 0.1647
+     - 1.070
+
+The via resistances of the fit come within 1.5% of the set-up's (17.1 against 17.2 ohm on V1 to V3, 11.6 against 11.8 on V4 and V5), which shows that the fit separates the layers.
+Over all nets the estimate gives 0.930 of the extracted capacitance and 1.095 of the resistance, so the per-layer errors largely cancel.
+The resistance of M2 to M4 and the capacitance of M3 to M6 are outside 5%, so the set-up's layer values must be refitted to the extraction rules before the check can pass.
+
+The slack part compared 516 endpoints, the 500 worst of each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst slack, global route and extracted
+     - 8.1 ps and 8.1 ps
+   * - mean difference, global route less extracted
+     - -3.4 ps
+   * - mean absolute difference
+     - 4.6 ps
+   * - largest difference
+     - -22.5 ps (``u_inq.read_x[42]$_DFFE_PP_/D``)
+   * - share within 30 ps
+     - 100%
+
+The check was also seen to fail on a missing input (``--spef build/timing/missing.spef``), with ``rc_correlation FAIL: 1 problem(s)``.
+
+Flat timing run time
+--------------------
+
+A flat session reads the netlists in about 20 s and the nine SPEF files in about 3 minutes, and then spends more than 10 minutes in the constraints, because the port delays are set from the mean clock arrival of every register clock pin in the design, partitions included.
+The partition's SPEF leaves 211 drivers unannotated, all of them ``CON`` outputs of full adders that drive no net.
+The flat check was seen to fail with ``sta`` missing from the path (``flat_timing: sta is not installed``, then ``flat_timing FAIL: 1 problem(s)``).
+On the current layout the sessions gave these figures, in ps, so the check fails on hold in the functional mode at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+     - hold TNS
+   * - ``func`` SS
+     - 8.2
+     - not yet recorded
+     - not yet recorded
+   * - ``func`` FF
+     -
+     - -2.7
+     - -8.1
+   * - ``shift`` SS
+     - 4892.2
+     - 31.1
+     - 0.0
+   * - ``shift`` FF
+     -
+     - 11.9
+     - 0.0
+
+The worst hold path through a partition's pins runs from ``u_core_reset.stage2`` to the reset synchronizer of ``u_part5`` (198.0 ps at FF).

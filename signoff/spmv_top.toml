@@ -43,3 +43,9 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "board resets, asserted asynchronously and released through a reset synchronizer of their own domain"
+
+# AHB-Lite inputs that the slave reads by design of the interface, not by omission
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hmastlock", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "bursts are taken as single transfers and protection and lock are ignored; IDLE and BUSY differ only in htrans[0] and both are answered alike; no register has a writable bit above 15"
