@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD := build/flow
 TECH := $(BUILD)/tech
@@ -17,7 +18,7 @@ export FLOW_TECH := $(TECH)
 .PHONY: all tech synth floorplan place cts grt route gds views pictures check early part-early top-early \
         part-synth part-floorplan part-place part-cts part-grt part-route part-gds part-views part-picture \
         top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-picture \
-        check-part check-top flow-ci clean-flow FORCE
+        check-part check-top flow-ci equiv part-equiv top-equiv handoff clean-flow FORCE
 
 all: gds
 
@@ -203,6 +204,44 @@ top-early: $(TOP)/place.odb
 # CI of the flow: both levels through detailed routing, judged from the flow's own reports
 flow-ci: $(PART)/route.odb $(TOP)/route.odb
 	tclsh scripts/flow_ci.tcl $(PART) $(TOP)
+
+# Equivalence of each routed netlist with its RTL, with the partitions as boxes at the top.
+# The targets read the routed databases as they stand and never start a layout run, since CI routes both levels in the step before.
+equiv: part-equiv top-equiv
+part-equiv:
+	@$(call EQUIVALENCE,spmv_part,$(PART),$(PART_RTL),clk,,,)
+top-equiv:
+	@$(call EQUIVALENCE,spmv_top,$(TOP),$(TOP_RTL),clk hclk,rst_n hresetn,16,spmv_part)
+
+# Hand-off views of the last layout run at each level; make gds views builds what they are taken from.
+# The kit has one set of extraction rules, so a level's single SPEF holds for every corner.
+HANDOFF := build/handoff
+
+define handoff_level
+@echo "handoff $(1): collecting into $(HANDOFF)/$(1)"
+@mkdir -p $(HANDOFF)/$(1)
+cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(2)/route.spef $(HANDOFF)/$(1)/$(1).spef
+cp constraints/$(1)/func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc
+cp constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc
+$(if $(3),cp $(3) $(HANDOFF)/$(1)/)
+tools/hooks/sim_netlist $(2)/route.odb $(HANDOFF)/$(1)/$(1).v > $(HANDOFF)/$(1)/netlist.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/netlist.log; exit 1; }
+@rm $(HANDOFF)/$(1)/netlist.log
+@cd $(HANDOFF)/$(1) && { \
+  echo "$(1) hand-off views"; \
+  echo "layout database $(2)/route.odb, written $$(date -u -r $(abspath $(2))/route.odb '+%F %T') UTC"; \
+  echo "RTL commit $$(git -C $(CURDIR) rev-parse --short HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- rtl || echo ', with local changes')"; \
+  echo "SPEF: one extraction, valid at SS, TT and FF"; \
+  echo "SDC: func (clk 909 ps$(if $(filter spmv_top,$(1)),$(comma) hclk 2500 ps)), shift (10 ns); each sources the sign-off helper sdc.tcl"; \
+  echo; sha256sum $$(ls | grep -v manifest.txt); } > manifest.txt
+@echo "handoff $(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
+endef
+comma := ,
+
+handoff:
+	@rm -rf $(HANDOFF)
+	$(call handoff_level,spmv_part,$(PART),$(PART)/views/spmv_part.lef $(PART)/views/spmv_part_ss.lib $(PART)/views/spmv_part_tt.lib $(PART)/views/spmv_part_ff.lib)
+	$(call handoff_level,spmv_top,$(TOP),)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci cases cases-check model-check part-bench top-bench part-mutants top-mutants part-function top-function model model-fault
+.PHONY: signoff release-part release-top release-scripts release-layout ci cases cases-check model-check part-bench top-bench part-mutants top-mutants part-function top-function model model-fault
 
 # Run the README's test command
 ci:
@@ -37,6 +37,26 @@ part-function:
 
 top-function:
 	signoff run signoff/spmv_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_top
+
+# Sign off every level from a clean build: the partition and its views first, since the top is built on them.
+# The checks run with -k, so that one run lists every failure.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) part-gds part-views
+	$(MAKE) top-gds
+	$(MAKE) -k release-part release-top release-scripts release-layout
+
+release-part:
+	signoff run signoff/spmv_part.toml -j 4 --out $(SIGNOFF_OUT)/release/spmv_part
+
+release-top:
+	signoff run signoff/spmv_top.toml -j 4 --out $(SIGNOFF_OUT)/release/spmv_top
+
+release-scripts:
+	$(MAKE) check-reset-x check-scan check-slvt check-idle-power CHECK_LAYOUT=route
+
+release-layout:
+	$(MAKE) check
 
 # Model-check the protocol outside CI
 include model/murphi/model.mk

@@ -11,6 +11,9 @@ step top-function make top-function
 # take both levels through detailed routing and read the flow's reports
 step flow make flow-ci
 
+# prove the routed netlist of each level equal to its RTL
+step equiv make equiv
+
 # hold each level's constraints and taps to the limits before routing
 step part-early make part-early
 step top-early make top-early
