@@ -27,3 +27,4 @@ r006,spmv_top,cts,-4.6,-20.9,10.0,,,81922,runs/r006_rebuild.rst
 r006,spmv_top,grt,4.7,0,10.1,0,,83750,runs/r006_rebuild.rst
 r006,spmv_top,route,30.9,0,9.2,,0,83750,runs/r006_rebuild.rst
 r007,spmv_part,route,8.1,0,9.0,,0,,runs/r007_partition_ir.rst
+r008,spmv_top,route,19.5,0,1.2,0,0,83788,runs/r008_top_signoff.rst
