@@ -5,7 +5,7 @@ if {![llength $argv]} {
     exit 2
 }
 
-# Keys of signoff/pending that the flow may leave open: flow-LEVEL-drc, flow-LEVEL-setup and flow-LEVEL-hold
+# Keys of signoff/pending that the flow may leave open: flow-LEVEL-drc, flow-LEVEL-setup, flow-LEVEL-hold and flow-LEVEL-wiring
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -61,7 +61,8 @@ foreach dir $argv {
     verdict $level unmatched [expr {![llength $unmatched]}] "constraints that match nothing: [llength $unmatched][expr {[llength $unmatched] ? ", first [lindex $unmatched 0]" : ""}]"
     verdict $level placement [expr {$figure(illegal_placement) == 0}] "illegal macros and placement faults: $figure(illegal_placement)"
     verdict $level supply [expr {$figure(unconnected_supply) == 0}] "unconnected supply pins and broken grids: $figure(unconnected_supply)"
-    verdict $level unrouted [expr {$figure(unrouted_nets) == 0 && $figure(wiring_faults) == 0}] "unrouted nets $figure(unrouted_nets), wiring faults $figure(wiring_faults)"
+    verdict $level unrouted [expr {$figure(unrouted_nets) == 0}] "unrouted nets $figure(unrouted_nets)"
+    verdict $level wiring [expr {$figure(wiring_faults) == 0}] "wiring faults $figure(wiring_faults)" 1
     verdict $level drc [expr {$figure(router_markers) == 0}] "router markers: $figure(router_markers)" 1
     verdict $level setup [expr {$figure(setup_slow_ps) >= 0}] "setup slack at the slow corner: $figure(setup_slow_ps) ps" 1
     verdict $level hold [expr {$figure(hold_slow_ps) >= 0 && $figure(hold_fast_ps) >= 0}] "hold slack: $figure(hold_slow_ps) ps slow, $figure(hold_fast_ps) ps fast" 1

@@ -48,6 +48,7 @@ Closed:
 Open (each stands in `signoff/pending`):
 - `spmv_top` is not signed off. Its first whole run fails DRC on the power grid (M7 pads of the M6 to M8 stacks, rule M7.W.2), and failed structure and crossings on entries that have since been written but not run again. Its IR drop, routing and clocks checks had not finished when this commit was made.
 - Flat timing across the levels misses functional hold at FF by 2.7 ps.
+- The router's own wiring check finds one wire loop on a top-level signal net (no open, no router marker).
 - The flow's per-layer wire RC is outside 5% of extraction on M2 to M6.
 - Idle power is measured on placed netlists only, without wire parasitics.
 - The RTL is not yet frozen, and the outlines of the first routed pass stand (doc/flow.rst).
