@@ -38,6 +38,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are added by the flow after synthesis"
 
+# The address phase must be taken in the first hclk cycle after hresetn rises, so its registers
+# use the pin as a synchronous reset; AHB-Lite releases hresetn synchronously to hclk.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.data_phase", "u_regs.phase_error", "u_regs.phase_lanes", "u_regs.phase_listed", "u_regs.phase_word", "u_regs.phase_write"]
+modes = ["func"]
+reason = "hresetn is released synchronously to hclk by the bus; these address-phase registers take it as a synchronous reset, and the reset and the crossing runs of the testbench cover a transfer in the first cycle after release"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
@@ -49,3 +58,25 @@ reason = "board resets, asserted asynchronously and released through a reset syn
 what = "unread_input"
 names = ["hburst", "hmastlock", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "bursts are taken as single transfers and protection and lock are ignored; IDLE and BUSY differ only in htrans[0] and both are answered alike; no register has a writable bit above 15"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_ack", "u_cdc.config_req", "u_cdc.copy_wanted", "u_cdc.status_ack", "u_cdc.status_req"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, and the core's request for a full copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_fabric_reset.stage2"]
+reason = "each domain's synchronized reset tells the other side's handshake that its partner is in reset, through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_payload"]
+to = ["u_cdc.status_busy", "u_cdc.status_dropped", "u_cdc.status_error", "u_cdc.status_fresh", "u_cdc.status_jobs", "u_cdc.status_ready"]
+reason = "status words held stable by the core from its request until the synchronized acknowledge, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_payload"]
+to = ["u_cdc.cfg_cols_m1", "u_cdc.cfg_rows_m1", "u_cdc.dropped", "u_cdc.error_bits"]
+reason = "configuration and clear bits held stable by the fabric side from its request until the synchronized acknowledge, captured on the synchronized request"
