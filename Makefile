@@ -66,7 +66,7 @@ GDS = klayout -zz -rd design=$(1) -rd def_file=$(2) -rd layers=$(TECH_LAYERS) \
   -rd allow_empty="$(5)" -rd out_file=$(6) -r flow/lib/gds.py
 
 # Technology set-up
-$(TECH)/tech.sha: flow/tech/make_tech.tcl FORCE ; $(stamp)
+$(TECH)/tech.sha: flow/tech/make_tech.tcl flow/tech/layer_capacitance.txt FORCE ; $(stamp)
 $(TECH)/tech.tcl: $(TECH)/tech.sha
 	$(call run,tech,$(TECH)/tech.log,tclsh flow/tech/make_tech.tcl $(PLATFORM) $(TECH))
 tech: $(TECH)/tech.tcl

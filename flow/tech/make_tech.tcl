@@ -140,28 +140,34 @@ proc rule_cap {rows spacing} {
     return [expr {2 * $coupling + $fringe}]
 }
 
-# Signal layers keep the kit's correlated values; M8 and M9 get the rules' resistance and a capacitance scaled by M7's correlation
-set kit_rc {
-    M1 7.04175E-02 1e-10
-    M2 4.62311E-02 1.84542E-01
-    M3 3.63251E-02 1.53955E-01
-    M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01
-    M6 1.18619E-02 1.76146E-01
-    M7 1.25311E-02 1.47030E-01
-}
-set spacing7 [expr {[lindex $pitch(M7) 0] - $width(M7)}]
-set scale [expr {[lindex $kit_rc end] / (1000.0 * [rule_cap $rows(7,OVER) $spacing7])}]
+# Resistance of every layer from the rules at its minimum width
 set rc "# Layer RC in kohm and fF per um\n"
-foreach {layer resistance capacitance} $kit_rc {
-    append rc "set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance\n"
+foreach level {1 2 3 4 5 6 7 8 9} {
+    set resistance($level) [lindex [lindex $rows($level,RESOVER) 0] 3]
 }
+
+# Capacitance of M2 to M6 from the fit to the routed partition's extraction, M1 and M7 as the kit's correlation
+set capacitance(1) 1e-10
+set capacitance(7) 1.47030E-01
+set channel [open [file join [file dirname [info script]] layer_capacitance.txt] r]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^M([2-6])\s+([0-9.eE+-]+)$} [string trim $line] -> level value]} { set capacitance($level) $value }
+}
+close $channel
+foreach level {2 3 4 5 6} {
+    if {![info exists capacitance($level)]} { error "layer_capacitance.txt gives no capacitance for M$level" }
+}
+
+# M8 and M9 carry power only: the rules' capacitance, scaled by M7's correlation
+set spacing7 [expr {[lindex $pitch(M7) 0] - $width(M7)}]
+set scale [expr {$capacitance(7) / (1000.0 * [rule_cap $rows(7,OVER) $spacing7])}]
 foreach level {8 9} {
-    set resistance [lindex [lindex $rows($level,RESOVER) 0] 3]
     set spacing [expr {[lindex $pitch(M$level) 0] - $width(M$level)}]
-    set capacitance [expr {1000.0 * [rule_cap $rows($level,OVER) $spacing] * $scale}]
-    append rc [format "set_layer_rc -layer M%d -resistance %.4E -capacitance %.4E\n" $level $resistance $capacitance]
-    puts [format "M%d from the rules: %.4E kohm/um, %.4E fF/um" $level $resistance $capacitance]
+    set capacitance($level) [expr {1000.0 * [rule_cap $rows($level,OVER) $spacing] * $scale}]
+}
+foreach level {1 2 3 4 5 6 7 8 9} {
+    append rc [format "set_layer_rc -layer M%d -resistance %.5E -capacitance %.5E\n" $level $resistance($level) $capacitance($level)]
+    puts [format "M%d: %.5E kohm/um, %.5E fF/um" $level $resistance($level) $capacitance($level)]
 }
 append rc "\n# Via resistance in kohm\n"
 foreach {via value} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03 V8 6.30E-03} {
