@@ -106,11 +106,10 @@ foreach inst [$block getInsts] {
 }
 result [expr {![llength $intruders]}] "keep-outs hold no cell ([llength $intruders] found[expr {[llength $intruders] ? {, first } : {}}][lindex $intruders 0])"
 
-# Pins: every port of a group on its edge, within its span and on its layers
+# Pins: every port of a group on its edge, within one of its spans and on its layers
 set die [$block getDieArea]
 foreach entry [expr {$level eq "spmv_part" ? [lmap {group span patterns} $pin_groups { list $group bottom $span $pin_layers $patterns }] : [lmap {group edge span layers patterns} $pin_groups { list $group $edge $span $layers $patterns }]}] {
     lassign $entry group edge span layers patterns
-    lassign $span from to
     set count 0
     set wrong {}
     foreach term [$block getBTerms] {
@@ -132,12 +131,15 @@ foreach entry [expr {$level eq "spmv_part" ? [lmap {group span patterns} $pin_gr
                     left { set on [expr {[$box xMin] == [$die xMin]}] }
                     right { set on [expr {[$box xMax] == [$die xMax]}] }
                 }
-                if {$on && $layer in $layers && $along >= $from && $along <= $to} { set ok 1 }
+                foreach {low high} $span {
+                    if {$on && $layer in $layers && $along >= $low && $along <= $high} { set ok 1 }
+                }
             }
         }
         if {!$ok} { lappend wrong $name }
     }
-    result [expr {$count && ![llength $wrong]}] "$count $group pins on the $edge edge from $from to $to um on [join $layers {, }][expr {[llength $wrong] ? ", [llength $wrong] outside, first [lindex $wrong 0]" : ""}]"
+    set where [join [lmap {low high} $span { format "%s to %s" $low $high }] {, }]
+    result [expr {$count && ![llength $wrong]}] "$count $group pins on the $edge edge from $where um on [join $layers {, }][expr {[llength $wrong] ? ", [llength $wrong] outside, first [lindex $wrong 0]" : ""}]"
 }
 
 # Routing layers: the flow's top signal layer against the limit

@@ -183,3 +183,67 @@ proc scan_drive_port {block master port net} {
     $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setPlacementStatus PLACED
 }
+
+# Move each chain's ports on the south edge to the free pin track nearest the chain's end flops, within the feet
+proc scan_place_ports {chains feet layer} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+    set tracks [lsort -integer -unique [$grid getGridX]]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+
+    # Take the pin size from a port already on that layer at the south edge, and note the tracks in use
+    set size ""
+    set used {}
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box yMin] != [[$block getDieArea] yMin]} continue
+                lappend used [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$size eq "" && [[$box getTechLayer] getName] eq $layer} {
+                    set size [list [expr {([$box xMax] - [$box xMin]) * 1.0 / $units}] [expr {([$box yMax] - [$box yMin]) * 1.0 / $units}]]
+                }
+            }
+        }
+    }
+    if {$size eq ""} { error "no $layer pin on the south edge to take a size from" }
+
+    foreach chain $chains {
+        lassign $chain - scan_in scan_out
+
+        # First flop: the SI on the scan-in net; last flop: the one that drives the scan-out buffer
+        set first ""
+        foreach term [[[$block findBTerm $scan_in] getNet] getITerms] {
+            if {[[$term getMTerm] getName] eq "SI"} { set first [$term getInst] }
+        }
+        set buffer [$block findInst [string map {[ _ ] ""} $scan_out]_buffer]
+        set last [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+        if {$first eq "" || $last eq "NULL"} { error "chain of $scan_in has no end flops" }
+
+        foreach port [list $scan_in $scan_out] flop [list $first $last] {
+            set want [lindex [$flop getLocation] 0]
+
+            # Nearest free track inside a foot, at least two tracks from any other pin
+            set best ""
+            foreach {from to} $feet {
+                set low [expr {round($from * $units)}]
+                set high [expr {round($to * $units)}]
+                foreach x $tracks {
+                    if {$x < $low || $x > $high} continue
+                    set free 1
+                    foreach other $used { if {abs($other - $x) < 2 * $pitch} { set free 0; break } }
+                    if {$free && ($best eq "" || abs($x - $want) < abs($best - $want))} { set best $x }
+                }
+            }
+            if {$best eq ""} { error "no free track in the feet for $port" }
+            lappend used $best
+            set x [expr {$best * 1.0 / $units}]
+            place_pin -pin_name $port -layer $layer -location [list $x 0] -pin_size $size -force_to_die_boundary
+            puts [format "scan: %s at %.3f um on the south edge, %s at %.1f um" $port $x [$flop getName] [expr {$want * 1.0 / $units}]]
+        }
+
+        # Keep the scan-out buffer at its port
+        set box [[$block findBTerm $scan_out] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+    }
+}

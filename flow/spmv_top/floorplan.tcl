@@ -70,7 +70,7 @@ foreach channel $channels {
 # Power grid
 source flow/spmv_top/pdn.tcl
 
-# Pins by group, each on its own edge and layers
+# Pins by group, each on its own edge and layers; a group with several spans starts in the first
 foreach {group edge span layers patterns} $pin_groups {
     set names {}
     foreach pattern $patterns {

@@ -14,6 +14,9 @@ flow_routing_layers $level
 global_placement -timing_driven -density $place_density
 puts "scan: chain lengths [scan_stitch $scan_chains $scan_excluded BUFx4_ASAP7_75t_L]"
 
+# Bring the top's chain ports to the feet nearest their chains
+scan_place_ports $scan_chains $scan_feet M5
+
 # Buffer the ports and place again with the chains
 buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $place_density

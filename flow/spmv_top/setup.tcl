@@ -51,8 +51,15 @@ proc partition_scan_ports {parts} {
     return $names
 }
 proc span {from to} { list [format %.1f $from] [format %.1f $to] }
-set top_scan_ports {scan_en}
-for {set chain 32} {$chain < 40} {incr chain} { lappend top_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
+set top_chain_ports {}
+for {set chain 32} {$chain < 40} {incr chain} { lappend top_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
+
+# Feet of the west zone, the channels and the east zone, where a wire from the south edge reaches the spine.
+# The top's own chain ports start in the east foot and move after stitching to the foot nearest their chain's ends.
+set scan_feet [list {*}[span [expr {$die_width - $east_width + 0.4}] [expr {$die_width - 1.4}]] 1.0 [expr {$west_width - 1.0}]]
+foreach middle $channel_middles {
+    lappend scan_feet {*}[span [expr {$middle - 5.6}] [expr {$middle + 5.6}]]
+}
 set pin_groups [list \
     nonzero left   [span [expr {$spine_y - 14.8}] [expr {$spine_top + 15.0}]] {M4 M6} {nz_*} \
     vector  left   [span [expr {$spine_y - 42.8}] [expr {$spine_y - 14.8}]]  {M4 M6} {vec_*} \
@@ -62,7 +69,8 @@ set pin_groups [list \
     scan_1  bottom [span [expr {$channel_1 - 5.6}] [expr {$channel_1 - 1.1}]] {M3 M5} [partition_scan_ports {1 5}] \
     clock   bottom [span [expr {$channel_1 - 0.7}] [expr {$channel_1 + 0.7}]] {M3 M5} {clk} \
     scan_2  bottom [span [expr {$channel_2 - 5.6}] [expr {$channel_2 + 5.6}]] {M3 M5} [partition_scan_ports {2 6}] \
-    test    bottom [span [expr {$die_width - $east_width + 0.4}] [expr {$die_width - 1.4}]] {M3 M5} [concat [partition_scan_ports {3 7}] $top_scan_ports] \
+    test    bottom [span [expr {$die_width - $east_width + 0.4}] [expr {$die_width - 1.4}]] {M3 M5} [concat [partition_scan_ports {3 7}] scan_en] \
+    chains  bottom $scan_feet {M3 M5} $top_chain_ports \
 ]
 
 # Grid: the zones' M1 and M2 rails and M5 and M6 straps as in the partition, M8 and M9 mesh over the die
