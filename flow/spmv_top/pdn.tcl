@@ -31,6 +31,7 @@ puts "grid: M8 VDD straps at [format %.3f $upper] um plus multiples of $strap_pi
 # Rails and straps of the zones and spine, as in the partition, with the M6 straps right under the M8 straps
 lassign $m5_strap m5_width m5_offset
 lassign $m6_strap m6_width
+lassign $m7_strap m7_width m7_pitch
 lassign $m8_strap m8_width
 lassign $m9_strap m9_width m9_pitch
 define_pdn_grid -name core
@@ -46,15 +47,20 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cuts of the stacks from M6 to M8 at 0.34 by 0.08 um, since the default array puts V6 cuts closer than the deck allows
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# M7 straps across the M6 and M8 straps. These two run the same way, and a stack along their whole
+# overlap would leave M7 pads far wider than the deck's 640 nm for that layer.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [expr {$m7_pitch / 4}] -starts_with POWER
+
+# Cuts from M6 to M7 at 0.34 by 0.08 um, since the default array puts V6 cuts closer than the deck allows
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 
 # Cuts between M8 and M9 at 0.114 um, since the default array breaks the deck's spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: stacked vias from the M8 straps down to their M6 supply pins
+# Partitions: vias from the M7 straps down to their M6 supply pins
 define_pdn_grid -name blocks -macro -cells $block_master -halo [list $block_halo $block_halo $block_halo $block_halo]
-add_pdn_connect -grid blocks -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -77,6 +77,7 @@ set pin_groups [list \
 set strap_pitch 5.4
 set m5_strap {0.12 0.675}
 set m6_strap {0.288}
+set m7_strap {0.544 10.8}
 set m8_strap {1.6 10.8}
 set m9_strap {1.6 21.6}
 
