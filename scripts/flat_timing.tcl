@@ -28,9 +28,35 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 set annotation [lsearch -all -inline -not [split [string trim $annotation] \n] {}]
 foreach line [lrange $annotation 0 12] { puts "flat_timing: $mode $corner: [string trim $line]" }
 
-# Constrain with the tree built, so that port delays count from the mean clock arrival
-puts "flat_timing: $mode $corner: constraints/spmv_top/$mode.sdc"
+# Find the top's own register nearest the mean clock arrival of the top's registers. The top's ports count
+# from there, as in the top's own sign-off, where the partitions are macros outside the mean.
 set ::clock_tree_built 1
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+set ::port_reference {}
+dict for {clock pins} [::clock_arrival::latencies] {
+    set own {}
+    dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        if {[lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} continue
+        dict set own $name [expr {[tcl::mathop::+ {*}[dict values $corners]] / [dict size $corners]}]
+    }
+    if {![dict size $own]} { error "no register of the top on $clock" }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    set ranked [lsort -real -index 0 [lmap {name time} $own { list [expr {abs($time - $mean)}] $name }]]
+    dict set ::port_reference $clock [lindex $ranked 0 1]
+    puts [format "flat_timing: %s %s: %s reference %s, %d top registers, mean %.1f ps" $mode $corner $clock \
+        [lindex $ranked 0 1] [dict size $own] [expr {[sta::time_sta_ui $mean]}]]
+}
+foreach clock {clk hclk} {
+    if {![dict exists $::port_reference $clock]} { error "no reference register on $clock" }
+}
+delete_clock [all_clocks]
+
+# Constrain with the tree built, so that port delays count from that register
+puts "flat_timing: $mode $corner: constraints/spmv_top/$mode.sdc"
 read_sdc constraints/spmv_top/$mode.sdc
 set_propagated_clock [all_clocks]
 

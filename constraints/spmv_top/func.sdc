@@ -28,8 +28,15 @@ set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+if {[info exists ::port_reference]} {
+    # A flat session of both levels names the top's own register nearest the mean, since the
+    # partitions' registers are no part of the top's ports' budget.
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set fabric [list -clock hclk -reference_pin [get_pins [dict get $::port_reference hclk]]]
+} else {
+    set core [at_mean_arrival clk]
+    set fabric [at_mean_arrival hclk]
+}
 
 # Scan chains split by clock: chain 39 is on hclk
 set core_scan_in {}
