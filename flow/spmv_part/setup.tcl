@@ -2,10 +2,10 @@
 
 set level spmv_part
 
-# Outline: 73.008 by 116.64 um, sized in the flow page from the routed area of the first full pass.
+# Outline: 72.144 by 116.64 um, derived at RTL freeze from the routed area at 62% utilization (flow page).
 # The width is a multiple of 0.432 um (sites and the M3 and M5 pitch), the height of 2.16 um (rows and M4).
-set die_area {0 0 73.008 116.64}
-set core_area {0.54 0.54 72.468 116.10}
+set die_area {0 0 72.144 116.64}
+set core_area {0.54 0.54 71.604 116.10}
 set utilization_target 62
 
 # Result banks: two facing pairs at the north edge, pins towards each pair's channel. The outer banks
@@ -17,8 +17,8 @@ set bank_y 82.08
 set bank_places {
     0.576  MY
     21.904 R0
-    42.768 MY
-    64.096 R0
+    41.904 MY
+    63.232 R0
 }
 set bank_halo 1.08
 
@@ -27,7 +27,7 @@ set pin_layers {M3 M5}
 set pin_groups {
     lanes   {16.2 59.04}  {clk wake lane_valid* lane_row* lane_value* lane_x* end_mark}
     drain   {2.88 16.2}   {drain_req drain_index* drain_valid drain_data*}
-    control {59.04 70.56} {credit* done ready rst_n scan_en scan_in* scan_out*}
+    control {59.04 69.696} {credit* done ready rst_n scan_en scan_in* scan_out*}
 }
 
 # Grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The M6 offset puts the straps 0.666 um plus

@@ -5,7 +5,7 @@ set level spmv_top
 # Outline: two rows of four partitions around the spine, with the west and east zones beside them. The
 # partition's outline is that of its own settings; x stays on the 0.432 um pitch of sites and pin tracks.
 set block_master spmv_part
-set block_width 73.008
+set block_width 72.144
 set block_height 116.64
 set channel_width 12.096
 set spine_height 90.18
