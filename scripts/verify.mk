@@ -31,12 +31,12 @@ part-mutants:
 top-mutants:
 	signoff run signoff/spmv_top.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants/spmv_top
 
-# Run the testbench with its mutants, as CI does
+# Run the testbench with its coverage and mutants, as CI does from RTL freeze on
 part-function:
-	signoff run signoff/spmv_part.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_part
+	signoff run signoff/spmv_part.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_part
 
 top-function:
-	signoff run signoff/spmv_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_top
+	signoff run signoff/spmv_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function/spmv_top
 
 # Sign off every level from a clean build: the partition and its views first, since the top is built on them.
 # The checks run with -k, so that one run lists every failure.
@@ -53,7 +53,7 @@ release-top:
 	signoff run signoff/spmv_top.toml -j 4 --out $(SIGNOFF_OUT)/release/spmv_top
 
 release-scripts:
-	$(MAKE) check-reset-x check-scan check-slvt check-idle-power CHECK_LAYOUT=route
+	$(MAKE) check-reset-x check-scan check-slvt check-idle-power check-flat-timing check-rc CHECK_LAYOUT=route
 
 release-layout:
 	$(MAKE) check
