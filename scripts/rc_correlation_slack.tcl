@@ -21,8 +21,8 @@ if {$stage eq "grt"} {
     puts "rc_correlation: $stage: parasitics estimated from the global routes"
     estimate_parasitics -global_routing
 } else {
-    puts "rc_correlation: $stage: parasitics from $dir/route.spef"
-    read_spef $dir/route.spef
+    puts "rc_correlation: $stage: parasitics from $::env(CORRELATION_SPEF)"
+    read_spef $::env(CORRELATION_SPEF)
 }
 
 # Write the worst setup slack of every endpoint
