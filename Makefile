@@ -17,7 +17,7 @@ export FLOW_TECH := $(TECH)
 
 .PHONY: all tech synth floorplan place cts grt route gds views pictures check early part-early top-early \
         part-synth part-floorplan part-place part-cts part-grt part-route part-gds part-views part-picture \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-picture \
+        top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-gds top-picture \
         check-part check-top flow-ci equiv part-equiv top-equiv handoff clean-flow FORCE
 
 all: gds
@@ -57,7 +57,7 @@ PART_RTL := $(if $(wildcard designs/spmv_part.json),$(call design_files,designs/
 TOP_RTL := $(if $(wildcard designs/spmv_top.json),$(call design_files,designs/spmv_top.json),\
   rtl/spmv_pkg.sv $(filter-out rtl/spmv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard tools/hooks/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/markers.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard tools/hooks/*.tcl)
 
 # GDS by KLayout: design, DEF, macro LEFs, block GDS files, cells allowed no layout, output
 -include $(TECH)/tech.mk
@@ -168,7 +168,26 @@ $(TOP)/grt.odb: $(TOP)/grt.sha
 	@grep -E "^grt: |GRT-9011" $(TOP)/logs/grt.log
 top-grt: $(TOP)/grt.odb
 
-$(TOP)/route.sha: $(TOP)/grt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/route.tcl FORCE ; $(stamp)
+# Top detailed route, then up to three rounds that route again the nets of the markers that OpenROAD's
+# checker finds on the routes, since the router's own check passes them
+TOP_MARKERS = FLOW_TECH=$(TECH) MARKER_LEFS=$(abspath $(PART)/views/spmv_part.lef) MARKER_DEF=$(TOP)/drt.def \
+  MARKER_REPORT=$(TOP)/reports/drt_markers.rpt $(OPENROAD) flow/lib/markers.tcl
+$(TOP)/drt.sha: $(TOP)/grt.odb $(FLOW_LIB) flow/lib/markers.tcl flow/spmv_top/setup.tcl flow/spmv_top/drt.tcl \
+  flow/spmv_top/eco.tcl FORCE ; $(stamp)
+$(TOP)/drt.odb: $(TOP)/drt.sha
+	$(call run,top-drt,$(TOP)/logs/drt.log,$(TOP_ENV) $(PNR) flow/spmv_top/drt.tcl)
+	$(call run,top-markers,$(TOP)/logs/markers_0.log,$(TOP_MARKERS))
+	@grep "^markers: [0-9]" $(TOP)/logs/markers_0.log
+	@for round in 1 2 3; do \
+	  grep -q "violation type" $(TOP)/reports/drt_markers.rpt || break; \
+	  echo "top-eco: round $$round, logs in $(TOP)/logs/eco_$$round.log and markers_$$round.log"; \
+	  $(TOP_ENV) $(PNR) flow/spmv_top/eco.tcl > $(TOP)/logs/eco_$$round.log 2>&1 || { tail -30 $(TOP)/logs/eco_$$round.log; exit 1; }; \
+	  $(TOP_MARKERS) > $(TOP)/logs/markers_$$round.log 2>&1 || { tail -30 $(TOP)/logs/markers_$$round.log; exit 1; }; \
+	  grep "^markers: [0-9]" $(TOP)/logs/markers_$$round.log; \
+	done
+top-drt: $(TOP)/drt.odb
+
+$(TOP)/route.sha: $(TOP)/drt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/route.tcl FORCE ; $(stamp)
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call run,top-route,$(TOP)/logs/route.log,$(TOP_ENV) $(PNR) flow/spmv_top/route.tcl)
 	@grep -E "^route: " $(TOP)/logs/route.log

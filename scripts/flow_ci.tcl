@@ -64,6 +64,9 @@ foreach dir $argv {
     verdict $level unrouted [expr {$figure(unrouted_nets) == 0}] "unrouted nets $figure(unrouted_nets)"
     verdict $level wiring [expr {$figure(wiring_faults) == 0}] "wiring faults $figure(wiring_faults)" 1
     verdict $level drc [expr {$figure(router_markers) == 0}] "router markers: $figure(router_markers)" 1
+    if {[info exists figure(routing_markers)]} {
+        verdict $level drc [expr {$figure(routing_markers) == 0}] "routing markers of the checker after repair: $figure(routing_markers)" 1
+    }
     verdict $level setup [expr {$figure(setup_slow_ps) >= 0}] "setup slack at the slow corner: $figure(setup_slow_ps) ps" 1
     verdict $level hold [expr {$figure(hold_slow_ps) >= 0 && $figure(hold_fast_ps) >= 0}] "hold slack: $figure(hold_slow_ps) ps slow, $figure(hold_fast_ps) ps fast" 1
 }

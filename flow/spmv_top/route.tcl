@@ -1,17 +1,17 @@
-# spmv_top detailed route
+# spmv_top route: antennas, fill, extraction and reports
 
 source flow/lib/common.tcl
 source flow/spmv_top/setup.tcl
 
-# Read the global routes at both corners
-read_db [flow_dir]/grt.odb
+# Read the detailed routes at both corners, after the repair of routing markers
+read_db [flow_dir]/drt.odb
 flow_read_corners
 flow_read_constraints_on_tree
 flow_routing_layers $level
 
-# Route in detail and count what the router left
+# Check antennas and keep the router's last report
 set reports [flow_dir]/reports
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+file copy -force $reports/drt_drc.rpt $reports/route_drc.rpt
 check_antennas -report_file $reports/antenna.rpt
 
 # Fill the rows; the filler cells carry only the supply rails
@@ -29,3 +29,13 @@ flow_read_constraints_on_tree
 flow_report_clock route_clock
 flow_report route
 flow_checks route
+
+# Count the routing markers that the last check found, beside the router's own count
+set count 0
+set channel [open $reports/drt_markers.rpt]
+while {[gets $channel line] >= 0} { if {[string match "violation type:*" [string trim $line]]} { incr count } }
+close $channel
+set channel [open $reports/route_checks.txt a]
+puts $channel "routing_markers $count"
+close $channel
+puts "route: routing_markers $count"
