@@ -168,7 +168,7 @@ $(TOP)/grt.odb: $(TOP)/grt.sha
 	@grep -E "^grt: |GRT-9011" $(TOP)/logs/grt.log
 top-grt: $(TOP)/grt.odb
 
-# Top detailed route, then up to three rounds that route again the nets of the markers that OpenROAD's
+# Top detailed route, then up to five rounds that route again the nets of the markers that OpenROAD's
 # checker finds on the routes, since the router's own check passes them
 TOP_MARKERS = FLOW_TECH=$(TECH) MARKER_LEFS=$(abspath $(PART)/views/spmv_part.lef) MARKER_DEF=$(TOP)/drt.def \
   MARKER_REPORT=$(TOP)/reports/drt_markers.rpt $(OPENROAD) flow/lib/markers.tcl
@@ -178,7 +178,7 @@ $(TOP)/drt.odb: $(TOP)/drt.sha
 	$(call run,top-drt,$(TOP)/logs/drt.log,$(TOP_ENV) $(PNR) flow/spmv_top/drt.tcl)
 	$(call run,top-markers,$(TOP)/logs/markers_0.log,$(TOP_MARKERS))
 	@grep "^markers: [0-9]" $(TOP)/logs/markers_0.log
-	@for round in 1 2 3; do \
+	@for round in 1 2 3 4 5; do \
 	  grep -q "violation type" $(TOP)/reports/drt_markers.rpt || break; \
 	  echo "top-eco: round $$round, logs in $(TOP)/logs/eco_$$round.log and markers_$$round.log"; \
 	  $(TOP_ENV) $(PNR) flow/spmv_top/eco.tcl > $(TOP)/logs/eco_$$round.log 2>&1 || { tail -30 $(TOP)/logs/eco_$$round.log; exit 1; }; \
