@@ -1,16 +1,16 @@
 Own checks
 ==========
 
-Four short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells and the idle power.
+Six short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the idle power, timing across both levels at once, and the flow's parasitic estimates against extraction.
 Each prints its progress and ends with one ``PASS`` or ``FAIL`` line, with exit status 0 or 1.
 A check that cannot run fails: a missing database, netlist, tool or report line is a failure, never a skip.
-The scripts read the flow's results in ``build/flow/LEVEL/`` and keep their own files in ``build/checks/``.
+The scripts read the flow's results in ``build/flow/LEVEL/`` and keep their own files in ``build/checks/`` and ``build/timing/``.
 
 Running the checks
 ------------------
 
 ``scripts/checks.mk`` gives one make target for each script.
-``CHECK_LAYOUT`` names the layout database that the checks read (``place`` by default), and the sign-off run sets it to the final one.
+``CHECK_LAYOUT`` names the layout database that the first four read (``place`` by default), and ``make signoff`` sets it to ``route``; the last two always read the routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,14 @@ Running the checks
      - ``scripts/idle_power``
      - idle standard-cell power over full-load power
      - 15%
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing``
+     - setup and hold slack of both levels timed flat, each mode and corner
+     - not negative
+   * - ``check-rc``
+     - ``scripts/rc_correlation``
+     - the flow's R and C per um of each layer against extraction, and global-route slack against extracted slack
+     - 5% and 30 ps
 
 The simulator and the netlist writer are called through ``tools/hooks/sim_run`` and ``tools/hooks/sim_netlist``.
 A layout database is written out as a netlist in ``build/checks/netlists/`` when it is newer than the last one written.
@@ -113,14 +121,23 @@ That run prints the power windows ``load_start_ns``, ``load_end_ns``, ``idle_sta
 The script runs the workload again once for each window, through ``tests/harness/power_window_tb.sv``, which dumps the nets of the top and of each partition from the start of the window to its end.
 It names each net in the dump by the cell pin that drives it, because the timer finds activity by pin.
 OpenSTA then reads each window's activity and reports power at the typical corner (TT libraries, clocks at 909 ps and 2.5 ns).
+On a routed layout it also reads each level's ``route.spef``, the partition's once for each of ``u_part0`` to ``u_part7``, and propagates the clocks through the built trees.
 The standard-cell power is the total less the result banks, and the check fails when idle power is over 15% of full-load power.
 
-On the placed netlists, standard cells take 91.2 mW under full load and 1.16 mW idle, which is 1.3%.
-Note that this figure is an estimate, because the placed netlist has no clock tree and the script reads no wire capacitance.
-The figure is final only on the final netlist.
+On the routed netlists of r010, with each level's parasitics, standard cells take 160 mW under full load (sequential 52.9, combinational 74.2, clock 33.4 mW) and 3.25 mW idle, which is 2.0%.
+On the placed netlists, without a clock tree or wire capacitance, the same runs gave 91.2 mW and 1.16 mW (1.3%).
 
-The check was seen to fail on copies of the placed netlists with every clock gate forced open, because the registers behind inferred gates then load in every cycle and the workload run fails (``idle_power: workload run failed``).
-With only the partitions' entry gates and the top's three zone gates forced open, the workload still passes and idle power rises from 1.3% to 13.7% of full load (12.4 mW against 90.2 mW), which is still within the limit, so the limit itself has not yet been seen to trip.
+The check was seen to fail on its limit with copies of the routed netlists in which the scan enable of the partitions' entry gates and of the top's three zone gates was tied to 1, so that those gates stay open while the registers behind them keep their own enables:
+
+.. code-block:: text
+
+   scripts/idle_power --layout route --swap build/checks/netlists/spmv_top_route.v=COPY_TOP --swap build/checks/netlists/spmv_part_route.v=COPY_PART
+   idle_power: idle 55.000 mW is 34.0% of load 162.000 mW, over 15%
+   idle_power FAIL: 1 problem(s)
+
+Idle power then rises from 3.25 mW to 55 mW, mostly in the clock trees behind the open gates.
+
+On placed netlists with every clock gate forced open, the workload run itself fails, because the registers behind inferred gates then load in every cycle.
 
 Flat timing
 -----------
@@ -128,7 +145,11 @@ Flat timing
 ``make check-flat-timing`` runs ``scripts/flat_timing``, which times the whole design with every partition opened, since the sign-off run times the top on the partition's Liberty view alone.
 The script writes each level's netlist from its routed database into ``build/timing/netlists/`` through ``tools/hooks/sim_netlist``, when the database is newer than the netlist.
 OpenSTA then links ``spmv_top`` with ``spmv_part`` as a module and reads the top's ``route.spef`` and, with ``-path``, the partition's ``route.spef`` for each of ``u_part0`` to ``u_part7``.
-It reads the kit's Liberty of one corner and the result banks' Liberty, and the top's constraints of one mode, with the clocks propagated and the port delays counted from the mean clock arrival, as in sign-off.
+It reads the kit's Liberty of one corner and the result banks' Liberty, and the top's constraints of one mode, with the clocks propagated.
+
+The top's port delays count from the mean clock arrival at the top's own registers, as in the top's sign-off, where the partitions are macros and take no part in the mean.
+Before it reads the constraints, the session finds the top's register nearest that mean with the sign-off helper's latency query, leaving out every register inside a partition, and gives it to the SDC as ``port_reference``.
+With the partitions' registers in the mean, the reference moves earlier, because the partitions' registers are clocked earlier than most of the top's, and input hold at FF then read -2.7 ps (r008) against a reference that the top's port budgets do not use.
 
 .. list-table::
    :header-rows: 1
@@ -147,21 +168,58 @@ Each mode and corner runs in a session of its own, four at once with one thread 
 The flow extracts one RC set for ASAP7, so each level's ``route.spef`` is read at both corners, and the script says so in its output.
 For every check it prints WNS and TNS, and the worst path through a pin of any partition, which is a path across the boundary in one direction or the other.
 The check fails on negative slack in any session, and on a session that stops, times out after 40 minutes or leaves out a figure.
+It was seen to fail with ``sta`` missing from the path (``flat_timing: sta is not installed``), and on the whole-design reference above (``func ff hold: WNS -2.7 ps``).
+
+On the routed layouts of r010 every session passes, with these figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+     - worst slack across a partition's pins
+   * - ``func`` SS
+     - 12.8
+     - 26.2
+     - 88.4 (setup), 303.3 (hold)
+   * - ``func`` FF
+     -
+     - 9.9
+     - 174.6
+   * - ``shift`` SS
+     - 5425.3
+     - 32.8
+     - 9179.4 (setup), 303.3 (hold)
+   * - ``shift`` FF
+     -
+     - 12.1
+     - 174.6
+
+The worst paths across a partition's pins are the reset from ``u_core_reset.stage2`` to each partition's reset synchronizer.
+The sessions took 6 to 11 minutes each on a loaded machine, most of it in reading the nine SPEF files and in the constraints.
+The partition's SPEF leaves 122 drivers unannotated, all of them ``CON`` outputs of full adders that drive no net.
 
 Parasitic correlation
 ---------------------
 
 ``make check-rc`` runs ``scripts/rc_correlation`` on the routed partition.
-It holds the flow's estimates to the extraction that sign-off reads, in two ways.
+It holds the flow's estimates to the extraction that sign-off makes, in two ways.
 
-The first part compares the resistance and capacitance per um of each routing layer.
-The script sums, for every signal net of ``route.def``, the wire length on each layer and the vias on each cut, and reads the net's total capacitance and summed resistance from ``route.spef``.
-A least-squares fit over all nets then gives the extracted resistance and capacitance per um of each layer, with a term for each via cut, and the script divides the values of ``build/flow/tech/rc.tcl`` (the ``set_layer_rc`` lines) by the fit.
-Clock nets with a non-default rule are left out, because their spacing differs.
-M1 carries only via landings in the DEF and is not judged.
+The first part measures the resistance and capacitance per um of each routing layer.
+The script extracts ``route.def`` in OpenROAD as sign-off does, with the kit's extraction rules and the via resistance of ``build/flow/tech/rc.tcl``, and the total capacitance of that extraction equals the total of sign-off's own SPEF.
+It extracts the layout five more times, each with the capacitance tables of one layer of M2 to M6 raised by 10%, in a copy of the rules in ``build/timing/``.
+Extraction is linear in those tables, so the rise of the nets' total capacitance over the 10% step is the capacitance of that layer's wires, and divided by the layer's wire length in the DEF it gives the extracted capacitance per um.
+Resistance per um comes from a least-squares fit of every net's summed resistance over its wire length on each layer and its vias on each cut, which separates the layers well (the cuts come out within 5% of the set-up's via resistance).
+The script divides the values of ``rc.tcl`` (the ``set_layer_rc`` lines) by these.
+Clock nets with a non-default rule are left out, because their spacing differs, and M1, which carries only via landings, is not judged.
+
+An earlier version fitted capacitance by least squares too.
+That fit moved by up to 8% between two layouts of the same partition, more than the 5% that the check must resolve, while the direct measurement agreed within 2% on M2 to M4 and M6 and within 5% on M5.
+``--write-capacitance FILE`` writes the measured values, and ``flow/tech/layer_capacitance.txt`` was written so from the routed partition of r009.
 
 The second part compares endpoint slack.
-The partition's ``grt.odb`` is timed with parasitics estimated from its global routes (``estimate_parasitics -global_routing``), and its ``route.odb`` with ``route.spef``, both at SS with ``constraints/spmv_part/func.sdc`` and the clocks propagated.
+The partition's ``grt.odb`` is timed with parasitics estimated from its global routes (``estimate_parasitics -global_routing``), and its ``route.odb`` with the extraction of the first part, both at SS with ``constraints/spmv_part/func.sdc`` and the clocks propagated.
 Each session runs in the layout tool through ``tools/hooks/layout_run`` and writes the worst setup slack of every endpoint.
 The script takes the 500 worst endpoints of each session and compares the two slacks of each.
 
@@ -175,10 +233,11 @@ The script takes the 500 worst endpoints of each session and compares the two sl
    * - global-route slack less extracted slack, 500 worst endpoints of each stage
      - within 30 ps at every endpoint
 
-``--skip-slack`` runs the first part alone, and ``--def``, ``--spef`` and ``--rc`` name other inputs.
+``--skip-slack`` runs the first part alone, and ``--def``, ``--rules`` and ``--rc`` name other inputs.
+The check was seen to fail on the kit's own layer values (M2 resistance 1.56 of extraction, r007) and on a missing input.
 
-On the current routed partition the check fails on the layer figures and passes on slack.
-The fit of 22,975 signal nets gives these values, with R in ohm per um and C in fF per um:
+On the routed partition of r010 the layer figures pass and the slack figures fail on two endpoints.
+R is in ohm per um and C in fF per um:
 
 .. list-table::
    :header-rows: 1
@@ -192,100 +251,66 @@ The fit of 22,975 signal nets gives these values, with R in ohm per um and C in 
      - C extracted
      - ratio
    * - M2
-     - 23,797
-     - 46.23
-     - 29.64
-     - 1.560
-     - 0.1845
-     - 0.1899
-     - 0.972
+     - 25,277
+     - 29.71
+     - 29.78
+     - 0.998
+     - 0.1856
+     - 0.1856
+     - 1.000
    * - M3
-     - 47,851
-     - 36.33
-     - 31.26
-     - 1.162
-     - 0.1540
-     - 0.1675
-     - 0.919
-   * - M4
-     - 34,902
-     - 20.31
-     - 18.04
-     - 1.126
-     - 0.1894
-     - 0.1760
-     - 1.076
-   * - M5
-     - 26,501
-     - 19.30
-     - 19.00
-     - 1.016
-     - 0.1716
-     - 0.1872
-     - 0.917
-   * - M6
-     - 17,232
-     - 11.86
-     - 11.88
+     - 46,510
+     - 31.29
+     - 31.31
      - 0.999
-     - 0.1761
-     - 0.1647
-     - 1.070
+     - 0.1536
+     - 0.1526
+     - 1.007
+   * - M4
+     - 33,629
+     - 18.04
+     - 18.03
+     - 1.001
+     - 0.1735
+     - 0.1727
+     - 1.005
+   * - M5
+     - 23,460
+     - 18.99
+     - 18.99
+     - 1.000
+     - 0.1626
+     - 0.1655
+     - 0.982
+   * - M6
+     - 16,921
+     - 11.88
+     - 11.88
+     - 1.000
+     - 0.1705
+     - 0.1701
+     - 1.002
 
-The via resistances of the fit come within 1.5% of the set-up's (17.1 against 17.2 ohm on V1 to V3, 11.6 against 11.8 on V4 and V5), which shows that the fit separates the layers.
-Over all nets the estimate gives 0.930 of the extracted capacitance and 1.095 of the resistance, so the per-layer errors largely cancel.
-The resistance of M2 to M4 and the capacitance of M3 to M6 are outside 5%, so the set-up's layer values must be refitted to the extraction rules before the check can pass.
-
-The slack part compared 516 endpoints, the 500 worst of each stage:
+The capacitance estimates are the measurement on r009, so the table also shows how far one layout's capacitance moves in the next (at most 1.8%, on M5).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
+   * - endpoints compared
+     - 518 (the 500 worst of each stage)
    * - worst slack, global route and extracted
-     - 8.1 ps and 8.1 ps
+     - 10.1 ps and 18.1 ps
    * - mean difference, global route less extracted
-     - -3.4 ps
+     - -10.7 ps
    * - mean absolute difference
-     - 4.6 ps
+     - 11.0 ps
    * - largest difference
-     - -22.5 ps (``u_inq.read_x[42]$_DFFE_PP_/D``)
+     - -55.7 ps (``u_inq.read_value[16]$_DFFE_PP_/D``)
    * - share within 30 ps
-     - 100%
+     - 99.6% (2 endpoints outside)
 
-The check was also seen to fail on a missing input (``--spef build/timing/missing.spef``), with ``rc_correlation FAIL: 1 problem(s)``.
-
-Flat timing run time
---------------------
-
-A flat session reads the netlists in about 20 s and the nine SPEF files in about 3 minutes, and then spends more than 10 minutes in the constraints, because the port delays are set from the mean clock arrival of every register clock pin in the design, partitions included.
-The partition's SPEF leaves 211 drivers unannotated, all of them ``CON`` outputs of full adders that drive no net.
-The flat check was seen to fail with ``sta`` missing from the path (``flat_timing: sta is not installed``, then ``flat_timing FAIL: 1 problem(s)``).
-On the current layout the sessions gave these figures, in ps, so the check fails on hold in the functional mode at FF:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode and corner
-     - setup WNS
-     - hold WNS
-     - hold TNS
-   * - ``func`` SS
-     - 8.2
-     - not yet recorded
-     - not yet recorded
-   * - ``func`` FF
-     -
-     - -2.7
-     - -8.1
-   * - ``shift`` SS
-     - 4892.2
-     - 31.1
-     - 0.0
-   * - ``shift`` FF
-     -
-     - 11.9
-     - 0.0
-
-The worst hold path through a partition's pins runs from ``u_core_reset.stage2`` to the reset synchronizer of ``u_part5`` (198.0 ps at FF).
+The global-route estimate is pessimistic on every net of the largest path, by 10 to 25% in capacitance, because the global routes run longer than the detailed ones.
+Ten cells deep, that adds up to 55.7 ps.
+The two endpoints outside 30 ps stand as a miss in ``signoff/pending``.

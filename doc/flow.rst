@@ -26,6 +26,8 @@ Running the flow
      - ``cts.odb`` and ``cts.def``, the clock tree with setup and hold repaired
    * - ``make part-grt``, ``make top-grt``
      - ``grt.odb`` and ``grt.def``, global routes with repair on them
+   * - ``make top-drt``
+     - ``drt.odb`` and ``drt.def`` of the top, routed in detail, with its routing markers repaired
    * - ``make part-route``, ``make top-route``
      - ``route.odb``, ``route.def`` and ``route.spef``, routed in detail and filled
    * - ``make part-gds``, ``make top-gds``
@@ -45,7 +47,7 @@ A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp (``STAGE.sha``) that holds a hash of its inputs, and make rewrites the stamp only when that hash changes.
 The inputs of a stage are its scripts, the shared procedures, its constraints, the technology set-up and the result of the stage before it.
 The top's stages also take the partition's views, which are written from the routed partition, so a new partition layout carries through to the top.
-On this machine the partition runs from synthesis to GDS in about 1 minute and the top in about 3.
+On this machine the partition runs from synthesis to GDS in about 3 minutes and the top in about 15, most of it in the repair of routing markers.
 
 Technology set-up
 -----------------
@@ -75,7 +77,10 @@ Each placement report gives the share of each flavour.
 
 Signals route on M2 to M6 in the partition and on M2 to M7 at the top, with M1 for pin access; clocks take M4 and up.
 M8 and M9 carry power only.
-The kit gives M8 and M9 no resistance, so the set-up takes it from the extraction rules (8.45 and 8.89 milliohm per um at minimum width), and scales their capacitance from the rules by the ratio of M7's correlated value to its own rule value.
+Every layer's resistance comes from the extraction rules at minimum width (29.7 ohm per um on M2, 11.9 on M6, and 8.45 and 8.89 milliohm per um on M8 and M9, to which the kit gives none).
+The capacitance of M2 to M6 comes from ``flow/tech/layer_capacitance.txt``, a least-squares fit of each layer's capacitance per um to the extraction of the routed partition, which ``scripts/rc_correlation --write-capacitance`` writes.
+M7 keeps the kit's correlated capacitance, and M8 and M9 take the rules' value scaled by M7's ratio of correlated to rule value.
+The kit's own values had M2 resistance 56% above extraction and capacitance up to 8% off on M3 to M6 (r007).
 
 Constraints
 -----------
@@ -97,6 +102,7 @@ Each level has one file per mode in ``constraints/LEVEL/``, in ps and fF.
 
 Both modes carry 25 ps of setup and 8 ps of hold uncertainty, a 5% derate early and late on cells and nets, and 10% on the result banks, which have only a typical view.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+Neither level sets a slew limit on clock paths (``set_max_transition -clock_path``), so the clock trees are held to Liberty's slew limits, which sign-off's electrical check reads at every corner and mode.
 Port delays count from the mean clock arrival at the registers (``at_mean_arrival``).
 The partition's ports get 65% of the period outside, because the top drives each input from a register and takes each output into one, and each side of the boundary keeps at most 35%.
 The top's crossings between ``clk`` and ``hclk`` are bounded by ``set_max_delay -ignore_clock_latency`` and have no hold check, each with its reason in the file.
@@ -114,31 +120,33 @@ Floorplans
      - partition
      - top
    * - die
-     - 73.008 by 116.64 um
-     - 404.352 by 324.54 um
+     - 72.144 by 116.64 um
+     - 400.896 by 324.54 um
    * - core
-     - 71.928 by 115.56 um, 0.54 um inside the die
-     - 403.272 by 323.46 um, 0.54 um inside the die
+     - 71.064 by 115.56 um, 0.54 um inside the die
+     - 399.816 by 323.46 um, 0.54 um inside the die
    * - macros
-     - four result banks at the north edge (y 82.08 um), two facing pairs (MY at 0.576 um, R0 at 21.904, MY at 42.768, R0 at 64.096), pins towards each pair's 12.968 um channel, the outer banks at the core's edges
-     - eight partitions in two rows of four at x 45.792, 130.896, 216.0 and 301.104 um, 12.096 um apart, top row R0 at y 207.36 um and bottom row MX at 0.54 um, around a 90.18 um spine
+     - four result banks at the north edge (y 82.08 um), two facing pairs (MY at 0.576 um, R0 at 21.904, MY at 41.904, R0 at 63.232), pins towards each pair's 12.968 um channel, the outer banks at the core's edges
+     - eight partitions in two rows of four at x 45.792, 130.032, 214.272 and 298.512 um, 12.096 um apart, top row R0 at y 207.36 um and bottom row MX at 0.54 um, around a 90.18 um spine
    * - pins
-     - south edge on M3 and M5: lanes from 16.2 to 59.04 um, drain from 2.88 to 16.2 um, credit, control and scan from 59.04 to 70.56 um
-     - streams on the west edge at the spine, drain on the east edge, AHB-Lite and both resets under the west zone, ``clk`` at the central channel, each partition's scan ports at the foot of the channel beside it, and ``scan_en`` and the top's own chains at the east end of the south edge
+     - south edge on M3 and M5: lanes from 16.2 to 59.04 um, drain from 2.88 to 16.2 um, credit, control and scan from 59.04 to 69.696 um
+     - streams on the west edge at the spine, drain on the east edge, AHB-Lite and both resets under the west zone, ``clk`` at the central channel, each partition's scan ports at the foot of the channel beside it, ``scan_en`` at the east end of the south edge, and each of the top's own chains at the foot nearest its end flops
    * - keep-outs
      - rows cut 1.08 um around each bank
      - rows cut 0.54 um around each partition, and no rows in the channels, which are also blocked
    * - grid
      - M1 and M2 rails, M5 and M6 straps at 5.4 um with VDD and VSS half a pitch apart, supply pins on M6
-     - the same in the zones and spine, and an M8 and M9 mesh over the die, whose M8 straps lie over the partitions' M6 pins in both rows
+     - the same in the zones and spine, M7 straps across the die every 10.8 um, and an M8 and M9 mesh over the die, whose M8 straps lie over the partitions' M6 pins in both rows
    * - utilization target at routing
      - 62%
      - 70% ceiling, of which the partitions take 52%
 
 The M6 straps of the partition start 0.666 um above its outline and repeat every 2.7 um, alternating VDD and VSS.
-With the spine at 90.18 um, a strap of the mirrored bottom row then lies at the same height, modulo 5.4 um, as one of the same net in the top row, so one set of M8 straps at 5.4 um reaches every partition by stacked vias.
+With the spine at 90.18 um, a strap of the mirrored bottom row then lies at the same height, modulo 5.4 um, as one of the same net in the top row, so one set of M8 straps at 5.4 um lies over the M6 straps of every partition.
 The rule holds for any partition height, because only the spine and the strap offset enter it.
-The stacked vias from M8 down to M6 take V6 cuts at 0.34 by 0.08 um, and the vias between M8 and M9 cuts at 0.114 um, because pdngen's default arrays set the cuts closer than the deck allows.
+M6 and M8 both run east to west, and M7 straps of 0.544 um, VDD and VSS every 10.8 um, join them where they cross.
+A stack along the whole overlap of an M6 and an M8 strap would leave M7 pads hundreds of um long, against the deck's 640 nm maximum width of M7 (222 markers of M7.W.2 in r008).
+The vias between M6 and M7 take V6 cuts at 0.34 by 0.08 um, and the vias between M8 and M9 cuts at 0.114 um, because pdngen's default arrays set the cuts closer than the deck allows.
 The top's feed points, every other M9 strap of each rail every 43.2 um, are written to ``build/flow/spmv_top/power_sources.toml`` and stand in the top's sign-off configuration as its power sources.
 
 The upright banks stand 0.016 um off the 0.048 um M5 pitch.
@@ -160,12 +168,20 @@ The die's width is a multiple of 0.432 um (sites and the M3 and M5 pitch) and it
 The four banks take 33.44 um of the width, the two channels between facing banks 25.9 um, and the gap between the pairs 12.5 um.
 Routed on this outline, the partition has 5,015 um2, or 60.3% (r004).
 
+At RTL freeze the outline was derived again from the routed area, 5,047 um2 on the core above (r007):
+
+   core area = 5,047 um2 / 0.62 = 8,140 um2
+
+On the 0.432 um and 2.16 um grids, two outlines lie just above that: 72.144 by 116.64 um (core 8,212 um2, 1.63:1) and 73.008 by 114.48 um (core 8,157 um2, 1.58:1).
+The first is used, because it keeps the banks' row and the top's height, and only the east pair of banks moves 0.864 um west with the edge.
+Routed on this outline, the partition has 5,034 um2, or 61.3% (r009).
+
 Top outline
 ~~~~~~~~~~~
 
 The top follows from the partition's size, the channels and the spine:
 
-   width = 45.792 + 4 x 73.008 + 3 x 12.096 + 30.24 = 404.352 um
+   width = 45.792 + 4 x 72.144 + 3 x 12.096 + 30.24 = 400.896 um
 
    height = 2 x 116.64 + 90.18 + 2 x 0.54 = 324.54 um
 
@@ -181,6 +197,8 @@ Flops with an asynchronous reset, which are the synchronizers and reset synchron
 After a first global placement the chains are stitched by place.
 The flops of each clock are split into strips from west to east, one a chain, and each chain runs up the west half of its strip and down the east half, so that both of its ends are near the south edge.
 Each ``scan_out`` is driven by a buffer of its own.
+At the top, each of the own chains' ports then moves to the free M5 track nearest its chain's end flop within the feet of the west zone, the three channels and the east zone, where a wire from the south edge reaches the spine.
+With all of them at the east foot, chain 32 ran 500 um from its scan-in pin to its first flop, and one layout missed functional setup on that path by 123.8 ps (r008).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +259,14 @@ Global routing uses the level's signal layers, M2 to M6 in the partition and M2 
 Detailed routing starts from those routes, and the stage then runs the antenna check (ASAP7 has no antenna rules, so it finds nothing), fills every row with filler cells of all three flavours, and saves the database and the DEF.
 It then extracts the parasitics with the kit's rules, writes ``route.spef``, and times both corners on it.
 
+At the top, detailed routing is a stage of its own (``drt``), followed by the repair of routing markers.
+OpenROAD's checker, which sign-off's routing check also uses, finds markers on the top's detailed routes that the router's own check passes: end-of-line keep-out and spacing, corner spacing and minimum width, mostly notches of a few nm within one net on M3 to M5 (64 on the layout of r010).
+``flow/lib/markers.tcl`` checks the routed DEF in strips of about 80 um, since the whole die at once takes too much memory.
+``flow/spmv_top/eco.tcl`` then takes off the wires of every marked net and of the signal nets of every cell within 1 um of a marker, and routes them again on fresh global routes.
+The same route reproduces most notches, so the neighbours are routed again too.
+The stage repeats the check and the repair up to five times, and the route stage counts the markers left as ``routing_markers``; on r010 four rounds took 64 markers to none.
+The partition's routes have no such marker, so its route stage routes in detail itself.
+
 ``flow/lib/gds.py`` merges the kit's cell layouts into the routed DEF in KLayout.
 The result banks have no layout and stay black boxes, and the top takes the partition's own GDS in each of its eight places.
 
@@ -259,7 +285,7 @@ It fails on any of these:
 - a placement fault, or a macro that is not fixed inside the core
 - a supply pin on no net, or a supply grid that is not connected
 - a signal net without wiring, or a wiring fault
-- a router marker, setup slack below 0 at the slow corner, or hold slack below 0 at either corner, unless ``signoff/pending`` lists it
+- a router marker, a routing marker left after the repair, setup slack below 0 at the slow corner, or hold slack below 0 at either corner, unless ``signoff/pending`` lists it
 
 The rows that ``signoff/pending`` may hold for the flow are ``flow-LEVEL-drc``, ``flow-LEVEL-setup`` and ``flow-LEVEL-hold``, each with its figure and cause.
 

@@ -130,7 +130,7 @@ Partition pins
      - input, output
      - 4
 
-The partition is 73.008 by 116.64 um, and its signal pins lie on M3 and M5 along the south edge.
+The partition is 72.144 by 116.64 um, and its signal pins lie on M3 and M5 along the south edge.
 Each of its ports keeps at most 35% of the 909 ps period inside the partition, and the top drives each input from a register and takes each output into one.
 The partition's Liberty views are timed against that split.
 
@@ -147,7 +147,7 @@ Power
 -----
 
 The partition has VDD and VSS pins on its M6 straps, which start 0.666 um above its outline and repeat every 2.7 um, alternating between the nets.
-The top reaches them through an M8 and M9 mesh over the die, whose M8 straps at 5.4 um lie over the M6 pins of both rows of partitions and drop to them through stacked vias.
+The top reaches them through an M8 and M9 mesh over the die, whose M8 straps at 5.4 um lie over the M6 pins of both rows of partitions, and through M7 straps every 10.8 um that cross both and drop to the M6 pins by vias.
 The top's feed points are every other M9 strap of each rail, every 43.2 um, and they are written to ``build/flow/spmv_top/power_sources.toml``.
 You must connect the chip grid to these M9 straps.
 The IR-drop limit of 3% per rail is shared between the top and the partition, since their drops add.

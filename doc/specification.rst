@@ -235,12 +235,17 @@ The east zone (about 30 um) holds the drain merge under the ``dr_*`` pins.
 ``clk``, ``rst_n``, ``hresetn`` and the scan pins are on the south edge, ``clk`` at the middle so that its trunk runs up the central channel to the spine.
 The die is about 457 by 366 um, and the channels hold no logic.
 
+At RTL freeze the outlines were derived again from the routed layouts, as the flow page shows.
+The partition is 72.144 by 116.64 um (8,415 um2), from its routed area of 5,047 um2 at 62% utilization, and routes at 61.3% (run r009).
+The top's die is 400.896 by 324.54 um (130,107 um2), from the partitions, three channels of 12.096 um, a spine of 90.18 um, a west zone of 45.792 um and an east zone of 30.24 um (run r009).
+
 Routing and power
 -----------------
 
 Partitions route signals on M1 to M6 and the top on M1 to M7.
 The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top has the same lower grid in its zones and spine, and an M8 and M9 mesh over the die that reaches the partitions' M6 pins by stacked vias.
+The top has the same lower grid in its zones and spine, M7 straps every 10.8 um, and an M8 and M9 mesh over the die.
+The M7 straps join the M6 and M8 straps, which run the same way, and reach the partitions' M6 pins by vias.
 The top is fed from bumps, which sign-off is given as its power sources.
 The IR-drop limit of 3% per rail is shared as 2.25% for the top and 0.75% for the partition, because their drops add.
 Each SRAM is taken at 3 mW, an estimate.
@@ -281,3 +286,10 @@ Budgets
 
 Each flow stage carries a written setup margin that the signed run must meet.
 The margins are derived from the first runs and are given in the flow page.
+
+RTL freeze
+----------
+
+The RTL is frozen from run r009 on.
+Its line and branch coverage in the sign-off command's bench runs is 100% in the partition and at least 99% at the top, against a bar of 90%, and CI measures coverage on every landing from here.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, which its commit and run record name.

@@ -28,3 +28,21 @@ r006,spmv_top,grt,4.7,0,10.1,0,,83750,runs/r006_rebuild.rst
 r006,spmv_top,route,30.9,0,9.2,,0,83750,runs/r006_rebuild.rst
 r007,spmv_part,route,8.1,0,9.0,,0,,runs/r007_partition_ir.rst
 r008,spmv_top,route,19.5,0,1.2,0,0,83788,runs/r008_top_signoff.rst
+r009,spmv_part,place,37.2,0,,,,4862,runs/r009_grid_outline_rc.rst
+r009,spmv_part,cts,27.4,0,10.2,,,5008,runs/r009_grid_outline_rc.rst
+r009,spmv_part,grt,9.1,0,10.1,0,,5034,runs/r009_grid_outline_rc.rst
+r009,spmv_part,route,11.6,0,9.6,,0,5034,runs/r009_grid_outline_rc.rst
+r009,spmv_part,signoff,19.3,0,9.4,,0,5034,runs/r009_grid_outline_rc.rst
+r009,spmv_top,place,19.8,0,,,,80722,runs/r009_grid_outline_rc.rst
+r009,spmv_top,cts,18.0,0,10.0,,,80978,runs/r009_grid_outline_rc.rst
+r009,spmv_top,grt,6.2,0,10.0,0,,82694,runs/r009_grid_outline_rc.rst
+r009,spmv_top,route,16.2,0,9.6,,0,82694,runs/r009_grid_outline_rc.rst
+r010,spmv_part,place,29.2,0,,,,4851,runs/r010_measured_capacitance.rst
+r010,spmv_part,cts,18.0,0,10.0,,,4992,runs/r010_measured_capacitance.rst
+r010,spmv_part,grt,10.1,0,10.4,0,,5022,runs/r010_measured_capacitance.rst
+r010,spmv_part,route,12.5,0,10.0,,0,5022,runs/r010_measured_capacitance.rst
+r010,spmv_part,signoff,18.3,0,9.9,,0,5022,runs/r010_measured_capacitance.rst
+r010,spmv_top,place,28.0,0,,,,80679,runs/r010_measured_capacitance.rst
+r010,spmv_top,cts,28.7,0,9.9,,,81113,runs/r010_measured_capacitance.rst
+r010,spmv_top,grt,39.8,0,10.8,0,,82919,runs/r010_measured_capacitance.rst
+r010,spmv_top,route,46.0,0,10.0,,0,82919,runs/r010_measured_capacitance.rst

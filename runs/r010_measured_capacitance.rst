@@ -1,0 +1,71 @@
+r010: measured layer capacitance and routing-marker repair
+===========================================================
+
+The fit of r009 set the flow's capacitance of M2 to M6 from a least-squares fit of net capacitance over layer lengths.
+On the r009 partition the same fit gave M3 8% lower than on r007, so the fit could not show the 5% that the correlation target asks.
+The correlation now extracts the routed partition as sign-off does and again with each layer's capacitance tables raised 10%; the rise of the total over the step is that layer's capacitance (doc/checks.rst).
+Measured so on r009 and on r007, the layers agree within 2% (M5 within 5%), and ``flow/tech/layer_capacitance.txt`` now holds the r009 measurement.
+
+Both levels were built again from these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - setup WNS (SS)
+     - hold WNS (FF)
+     - area um2
+   * - partition, route (r009)
+     - 11.6 ps
+     - 9.6 ps
+     - 5,034
+   * - partition, route
+     - 12.5 ps
+     - 10.0 ps
+     - 5,022
+   * - top, route (r009)
+     - 16.2 ps
+     - 9.6 ps
+     - 82,694
+   * - top, route
+     - 46.0 ps
+     - 10.0 ps
+     - 82,919
+
+On the new partition the flow's R and C per um are within 1.8% of extraction on every layer, and global-route slack is within 30 ps of extracted slack on 516 of 518 endpoints (largest -55.7 ps).
+
+Routing markers
+---------------
+
+Sign-off's routing check of the r009 top found markers that the router's own check passes (end-of-line keep-out, end-of-line spacing, corner spacing and minimum width, mostly on M3 and M5):
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:net40395
+           bbox = (205.9560, 196.4570) - (205.9740, 196.4650) on Layer M3
+
+The same checker, run in strips over the r010 top, finds 64.
+Most are notches within one net, 2 to 20 nm, next to a via landing.
+The route stage now checks the detailed routes and routes the marked nets again, with the signal nets of every cell within 1 um of a marker, for up to five rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets of the markers only
+     - with their neighbours
+   * - before
+     - 64
+     - 64
+   * - 1
+     - 26
+     - 23 (1,310 nets routed again)
+   * - 2
+     - 20
+     - 3 (494 nets)
+   * - 3
+     - 20
+     - 1 (187 nets)
+
+Each round takes about two minutes for the check and under a minute for the routing, and timing moved by 0.1 ps.
