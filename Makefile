@@ -15,7 +15,7 @@ TOP := $(BUILD)/spmv_top
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 export FLOW_TECH := $(TECH)
 
-.PHONY: all tech synth floorplan place cts grt route gds views pictures check early part-early top-early \
+.PHONY: all tech synth floorplan place cts grt route gds views pictures doc-pictures check early part-early top-early \
         part-synth part-floorplan part-place part-cts part-grt part-route part-gds part-views part-picture \
         top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-gds top-picture \
         check-part check-top flow-ci equiv part-equiv top-equiv handoff clean-flow FORCE
@@ -205,6 +205,11 @@ part-picture: $(PART)/place.odb
 	$(call run,part-picture,$(PART)/logs/picture.log,$(call PICTURE,$(PART)/place.def,$(BUILD)/spmv_part.png,800,))
 top-picture: $(TOP)/place.odb
 	$(call run,top-picture,$(TOP)/logs/picture.log,$(call PICTURE,$(TOP)/place.def,$(BUILD)/spmv_top.png,2400,FLOW_BLOCK_LEF=$(PART)/views/spmv_part.lef))
+
+# Pictures of the documents, made from the flow's pictures (the top scaled to 1000 px), in 64 colours
+doc-pictures: pictures
+	convert $(BUILD)/spmv_top.png -resize 1000x -colors 64 doc/images/spmv_top.png
+	convert $(BUILD)/spmv_part.png -colors 64 doc/images/spmv_part.png
 
 # Floorplan and scan targets on the placed layout
 check-part: $(PART)/place.odb

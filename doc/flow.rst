@@ -40,6 +40,8 @@ Running the flow
      - both levels through detailed routing, judged from the flow's reports
    * - ``make pictures``
      - ``build/flow/spmv_part.png`` and ``build/flow/spmv_top.png``
+   * - ``make doc-pictures``
+     - the pictures in ``doc/images/``, made from those by ImageMagick
    * - ``make check``
      - the floorplan and scan check of both placed levels
 
