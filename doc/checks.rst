@@ -110,7 +110,7 @@ SLVT share
 Taps, fillers, decaps, banks and partitions are left out of the count, because they carry no logic, and the top is counted without its partitions, which are counted at their own level.
 ``--file`` counts a DEF or netlist of your choice instead.
 
-SLVT is 7.4% of 21,242 cells in the placed partition and 8.2% of 22,514 cells in the routed one, and at the top 2.6% of 78,724 placed cells and 10.1% of 108,212 routed cells.
+On the routed layouts of r010, SLVT is 9.0% of 22,320 cells in the partition and 8.6% of 108,568 cells at the top.
 The check was seen to fail on a copy of the partition's netlist with its LVT and its first 10,000 RVT cells renamed to SLVT (74.2%).
 
 Idle power
@@ -170,7 +170,7 @@ For every check it prints WNS and TNS, and the worst path through a pin of any p
 The check fails on negative slack in any session, and on a session that stops, times out after 40 minutes or leaves out a figure.
 It was seen to fail with ``sta`` missing from the path (``flat_timing: sta is not installed``), and on the whole-design reference above (``func ff hold: WNS -2.7 ps``).
 
-On the routed layouts of r010 every session passes, with these figures in ps:
+On the routed layouts of r010, after the repair of routing markers, every session passes, with these figures in ps:
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +182,19 @@ On the routed layouts of r010 every session passes, with these figures in ps:
    * - ``func`` SS
      - 12.8
      - 26.2
-     - 88.4 (setup), 303.3 (hold)
+     - 88.6 (setup), 303.1 (hold)
    * - ``func`` FF
      -
      - 9.9
-     - 174.6
+     - 174.5
    * - ``shift`` SS
      - 5425.3
      - 32.8
-     - 9179.4 (setup), 303.3 (hold)
+     - 9179.6 (setup), 303.1 (hold)
    * - ``shift`` FF
      -
      - 12.1
-     - 174.6
+     - 174.5
 
 The worst paths across a partition's pins are the reset from ``u_core_reset.stage2`` to each partition's reset synchronizer.
 The sessions took 6 to 11 minutes each on a loaded machine, most of it in reading the nine SPEF files and in the constraints.

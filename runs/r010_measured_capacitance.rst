@@ -47,7 +47,7 @@ Sign-off's routing check of the r009 top found markers that the router's own che
 
 The same checker, run in strips over the r010 top, finds 64.
 Most are notches within one net, 2 to 20 nm, next to a via landing.
-The route stage now checks the detailed routes and routes the marked nets again, with the signal nets of every cell within 1 um of a marker, for up to five rounds:
+The route stage now checks the detailed routes and routes the marked nets again, with the signal nets of every cell within 1 um of a marker, for up to five rounds (three at first, with the marked nets alone):
 
 .. list-table::
    :header-rows: 1
@@ -67,5 +67,8 @@ The route stage now checks the detailed routes and routes the marked nets again,
    * - 3
      - 20
      - 1 (187 nets)
+   * - 4
+     -
+     - 0
 
 Each round takes about two minutes for the check and under a minute for the routing, and timing moved by 0.1 ps.
