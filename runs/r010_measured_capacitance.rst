@@ -72,3 +72,52 @@ The route stage now checks the detailed routes and routes the marked nets again,
      - 0
 
 Each round takes about two minutes for the check and under a minute for the routing, and timing moved by 0.1 ps.
+
+The checker's result depends on its gcell grid.
+The flow checked on a grid of 2.430 um, where four rounds left no marker, but sign-off's routing check lays grids of 17 um and 21.3 um over 7 (2.428 and 3.042 um), and on those it found markers again on the repaired layout, in vertical lines such as x = 14.976 um on M3 and x = 18.995 um on M2:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:net2885 net:net5809
+           bbox = (18.9950, 111.0960) - (18.9950, 111.1140) on Layer M2
+
+The same DEF checked by the flow's script on the 2.428 um grid gives the same 44 markers in the strip west of x = 42.84 um as sign-off's check.
+A trial of the repair with the check on sign-off's two grids, in a scratch copy, found 259 markers before repair and did not converge in five rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - markers on the 2.428 and 3.042 um grids
+   * - before
+     - 259
+   * - 1
+     - 122 (6,630 nets routed again)
+   * - 2
+     - 103 (4,495 nets)
+   * - 3
+     - 86
+   * - 4
+     - 52
+   * - 5
+     - 70
+
+That trial is not in the flow.
+Routing thousands of nets again makes new markers about as fast as it clears old ones, so the next step is to find the router setting or the track and pin-access cause of the notches, rather than more rounds.
+
+Sign-off
+--------
+
+The partition gives SIGNOFF PASS (setup +18.3 ps, hold +9.9 ps, IR drop 0.42% on VDD and 0.33% on VSS), recorded in ``runs/signoff.csv``.
+The top's whole run had reported these lines when this record was written, after about two and a quarter hours:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        48 of 48 items passed
+
+Its routing check had found 44 markers west of x = 42.84 um and 22 between 42.84 and 120 um, and its IR drop, power and clock checks had not reported.

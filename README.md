@@ -5,55 +5,52 @@ A matrix arrives in compressed-sparse-column order on a 1024-bit nonzero stream,
 The sums leave on a 512-bit drain.
 Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in two rows of four around the spine of the top level (`spmv_top`).
 
-![spmv_top routed](doc/images/spmv_top.png)
+![spmv_top placed: partitions in two rows of four around the spine](doc/images/spmv_top.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS; the top is routed and its sign-off items are open (see Status).
+**Status: not signed off.** The partition gives SIGNOFF PASS. The top's whole sign-off run passes every check that has reported but routing, whose checker finds notch and end-of-line markers that the flow's own repair did not see (see Status).
 
 ## Targets and results
 
-Figures come from the layouts built from this commit's flow, by the runs named in the last column (records in [runs/](runs/)).
-"Partition sign-off" is the whole `signoff run` of `spmv_part` that gave SIGNOFF PASS (verdict lines in [doc/signoff/spmv_part.txt](doc/signoff/spmv_part.txt)).
+Figures come from the layouts that this commit's flow builds (run r010, records in [runs/](runs/)), and the sign-off lines from whole `signoff run`s of those layouts (excerpts in [doc/signoff/](doc/signoff/)).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +13.7 ps, hold +8.8 ps (FF) | partition sign-off |
-| | | top: setup and hold slack of the whole sign-off run pass (48 items), on the partition's Liberty | top sign-off, r008 |
-| | | flat across both levels: setup +8.2 ps, hold -2.7 ps at FF (miss) | `make check-flat-timing` |
-| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r008 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +18.3 ps, hold +9.9 ps (FF) | partition sign-off, r010 |
+| | | top: setup and hold pass in both modes at both corners (48 items), on the partition's Liberty; flow route +46.0 ps setup, +10.0 ps hold (FF) | top sign-off, r010 |
+| | | flat across both levels: setup +12.8 ps, hold +9.9 ps at FF | `make check-flat-timing`, r010 |
+| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r010 |
 | sustained rate, random rows | at least 12 nonzeros a cycle | 13.50 | bench run `test=workload` |
-| partition shape and utilization | about 1.6:1, 62% | 73.0 x 116.6 um (1.60:1), 60.6% routed | partition sign-off, r004 |
-| top floorplan | two rows of four, channels at most 12 um | die 404.4 x 324.5 um, channels 12.096 um, spine 90.2 um | r005 |
-| SLVT share | at most 35% of instances | partition 8.2%, top 10.1% (routed) | `make check-slvt` |
-| idle standard-cell power | at most 15% of full load | 1.3% (placed netlists, no wire parasitics, estimate) | `make check-idle-power` |
-| static IR drop, partition share | 0.75% | 0.34% (VSS), 0.33% (VDD), SRAMs at 3 mW (estimate) | partition sign-off, r007 |
-| static IR drop, top share | 2.25% | not judged yet (the run had not reached it) | |
-| pre-route R and C against extraction, routed partition | within 5% per layer | M2 to M6 outside 5% (miss, see `signoff/pending`) | `make check-rc` |
-| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | worst 22.5 ps | `make check-rc` |
+| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.2% routed | r010 |
+| top floorplan | two rows of four, channels at most 12 um | die 400.9 x 324.5 um, channels 12.096 um, spine 90.2 um | r010 |
+| SLVT share | at most 35% of instances | partition 9.0%, top 8.6% (routed) | `make check-slvt`, r010 |
+| idle standard-cell power | at most 15% of full load | 2.0% (3.25 of 160 mW, routed netlists with parasitics) | `make check-idle-power`, r010 |
+| static IR drop, partition share | 0.75% | 0.42% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r010 |
+| static IR drop, top share | 2.25% | not reported yet: the r010 run had not reached it at this commit | |
+| pre-route R and C against extraction, routed partition | within 5% per layer | within 1.8% on M2 to M6 | `make check-rc`, r010 |
+| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 516 of 518 within; largest -55.7 ps (miss) | `make check-rc`, r010 |
 | cells at first synthesis | 36,000 / 32,000 planned | partition 19,393; top's own logic 63,775 | r000 |
-| mutants caught | 85% of 30, 70% of 20 | partition 28 of 30, 16 of 20; top 26 of 30, 18 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | partition 100%, top 99.7% and 99.4% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 | met at both levels | sign-off mutants |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage |
 | stage setup margins | placement +15, tree -15, global route -10, route -5, sign-off 0 ps | met at both levels | [doc/flow.rst](doc/flow.rst) |
 
 
 ## Status
 
-The RTL, reference model, testbenches and Murphi models are complete at full size, and both levels go from RTL to GDS with `make gds` in about five minutes.
+The RTL is frozen (see the specification's RTL freeze section), and both levels go from RTL to GDS with `make gds` in about twenty minutes.
 
 Closed:
-- `spmv_part` signs off: a whole `signoff run` gives SIGNOFF PASS (27 checks, figures in `runs/signoff.csv`).
+- `spmv_part` signs off: a whole `signoff run` gives SIGNOFF PASS, with its figures recorded in `runs/signoff.csv`.
+- The top's whole sign-off run of r010 passes size, design, structure, bench, coverage, equivalence, RTL, gate-level simulation, mutants, crossings, LVS, placement, DRC (the M7 straps cleared rule M7.W.2), grid, macros, parasitics, electrical, slack and corners.
 - The testbench passes on the RTL at both levels in Verilator through the sign-off command, and in the four-state simulator; the workload sustains 13.50 nonzeros a cycle.
-- Mutants and coverage meet their bars at both levels; CI runs the benches with mutants, the flow through detailed routing, equivalence of both routed netlists with the RTL, early sign-off, and the floorplan, scan and SLVT checks.
+- Mutants and coverage meet their bars at both levels; CI runs the benches with coverage and mutants, the flow through detailed routing, equivalence of both routed netlists with the RTL, early sign-off, and the floorplan, scan and SLVT checks.
+- The project's own checks pass on the routed layouts: four-state reset, scan shift through all 40 chains, SLVT share, idle power and flat timing; the flow's layer R and C are within 1.8% of extraction.
 - Every finding of the design review has its test or run (doc/design_review.rst).
 
 Open (each stands in `signoff/pending`):
-- `spmv_top` is not signed off. Its first whole run fails DRC on the power grid (M7 pads of the M6 to M8 stacks, rule M7.W.2), and failed structure and crossings on entries that have since been written but not run again. Its IR drop, routing and clocks checks had not finished when this commit was made.
-- Flat timing across the levels misses functional hold at FF by 2.7 ps.
-- The router's own wiring check finds one wire loop on a top-level signal net (no open, no router marker).
-- The flow's per-layer wire RC is outside 5% of extraction on M2 to M6.
-- Idle power is measured on placed netlists only, without wire parasitics.
-- The RTL is not yet frozen, and the outlines of the first routed pass stand (doc/flow.rst).
+- `spmv_top` is not signed off. Sign-off's routing check finds markers on the top's routes (end-of-line keep-out and spacing, notches of a few nm within a net, on M2 to M5), which the router's own check passes. The flow repairs the markers that the same checker finds on its own gcell grid (64 to none in four rounds, r010), but the checker finds others on sign-off's grids; a repair on those grids did not converge (259 to 70 in five rounds, runs/r010). The whole run had not finished its routing, IR drop, power and clock checks when this commit was made.
+- Post-global-route slack on the routed partition differs from extracted slack by more than 30 ps on 2 of 518 endpoints (largest -55.7 ps), because global routes run longer than detailed ones on a ten-cell path.
 
-The design is therefore not signed off. The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
+The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
 ## Using the repository
 
