@@ -104,7 +104,19 @@ A trial of the repair with the check on sign-off's two grids, in a scratch copy,
      - 70
 
 That trial is not in the flow.
-Routing thousands of nets again makes new markers about as fast as it clears old ones, so the next step is to find the router setting or the track and pin-access cause of the notches, rather than more rounds.
+
+The whole routing check, run alone on the rebuilt r010 top (``signoff run --only routing``, 850 s), finds no violation, and its one failing item is the pending row that had listed the markers:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 850 s
+           fail pending/*: nothing fails under the pending row spmv_top:routing:*: remove the row
+
+The counts above were the raw markers of the check's first tile size (17 um).
+The check runs the checker at tile sizes of 17, 21.3 and 13.1 um and keeps only a marker that shows at all three, because a tile's edge can part a via from its wire and give a false marker.
+Every one of the 205 raw markers at 17 um on the rebuilt layout lies 2.0 um inside or outside a tile edge (x or y modulo 16.996 um within 0.06 um of 2.0 or 15.0 um), that is, at the edge of a tile's neighbourhood, and none shows at all three sizes.
+The repair trial on two grids was therefore chasing markers of the check's tiling, which explains why it did not converge.
+The row ``spmv_top:routing:*`` was removed from ``signoff/pending``.
 
 Sign-off
 --------
