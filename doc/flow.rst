@@ -27,7 +27,7 @@ Running the flow
    * - ``make part-grt``, ``make top-grt``
      - ``grt.odb`` and ``grt.def``, global routes with repair on them
    * - ``make top-drt``
-     - ``drt.odb`` and ``drt.def`` of the top, routed in detail, with its routing markers repaired
+     - ``drt.odb`` and ``drt.def`` of the top, routed in detail, after the rounds of marker checks
    * - ``make part-route``, ``make top-route``
      - ``route.odb``, ``route.def`` and ``route.spef``, routed in detail and filled
    * - ``make part-gds``, ``make top-gds``
@@ -49,7 +49,7 @@ A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp (``STAGE.sha``) that holds a hash of its inputs, and make rewrites the stamp only when that hash changes.
 The inputs of a stage are its scripts, the shared procedures, its constraints, the technology set-up and the result of the stage before it.
 The top's stages also take the partition's views, which are written from the routed partition, so a new partition layout carries through to the top.
-On this machine the partition runs from synthesis to GDS in about 3 minutes and the top in about 15, most of it in the repair of routing markers.
+On this machine the partition runs from synthesis to GDS in about 2 minutes and the top in about 15, most of it in the rounds of marker checks after detailed routing.
 
 Technology set-up
 -----------------
@@ -261,13 +261,16 @@ Global routing uses the level's signal layers, M2 to M6 in the partition and M2 
 Detailed routing starts from those routes, and the stage then runs the antenna check (ASAP7 has no antenna rules, so it finds nothing), fills every row with filler cells of all three flavours, and saves the database and the DEF.
 It then extracts the parasitics with the kit's rules, writes ``route.spef``, and times both corners on it.
 
-At the top, detailed routing is a stage of its own (``drt``), followed by the repair of routing markers.
-OpenROAD's checker, which sign-off's routing check also uses, finds markers on the top's detailed routes that the router's own check passes: end-of-line keep-out and spacing, corner spacing and minimum width, mostly notches of a few nm within one net on M3 to M5 (64 on the layout of r010).
+At the top, detailed routing is a stage of its own (``drt``), followed by rounds that route again the nets of the markers that OpenROAD's checker reports.
 ``flow/lib/markers.tcl`` checks the routed DEF in strips of about 80 um, since the whole die at once takes too much memory.
 ``flow/spmv_top/eco.tcl`` then takes off the wires of every marked net and of the signal nets of every cell within 1 um of a marker, and routes them again on fresh global routes.
-The same route reproduces most notches, so the neighbours are routed again too.
 The stage repeats the check and the repair up to five times, and the route stage counts the markers left as ``routing_markers``; on r010 four rounds took 64 markers to none.
-The partition's routes have no such marker, so its route stage routes in detail itself.
+
+Note that these markers are not faults of the routes.
+The checker works in tiles of 7 by 7 global-routing cells, and all of the markers lie 2.0 um from a tile edge, where the checker's view of a tile's neighbourhood ends.
+Sign-off's routing check keeps only markers that show at three tile sizes, and it passes the top with and without the rounds (r011).
+The rounds stay in this release so that the signed layout rebuilds from the committed files, and can be dropped at the next change of the top's layout.
+The partition's route stage routes in detail itself, with no such rounds.
 
 ``flow/lib/gds.py`` merges the kit's cell layouts into the routed DEF in KLayout.
 The result banks have no layout and stay black boxes, and the top takes the partition's own GDS in each of its eight places.

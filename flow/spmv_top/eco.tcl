@@ -7,8 +7,8 @@ read_db [flow_dir]/drt.odb
 flow_routing_layers $level
 
 # Collect the nets of the routing markers that the checker found on the detailed routes, and the signal
-# nets of every cell within 1 um of a marker. Most markers are notches within one net, which the same
-# route reproduces, so the nets around them are routed again too.
+# nets of every cell within 1 um of a marker. The markers lie 2 um from the checker's tile edges and the
+# same route gives them again, so the nets around them are routed again too.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set names {}
@@ -53,7 +53,7 @@ set names [lsort -unique $names]
 puts "eco: [llength $boxes] markers on $marked nets; [llength $names] nets to route again with their neighbours"
 
 # Take their wires off and route them again in detail on fresh guides.
-# The router's own check passes these wires, so each round clears only some of them.
+# Each round moves some wires off the tile edges and others onto them.
 global_route -start_incremental
 foreach name $names {
     set net [$block findNet $name]
