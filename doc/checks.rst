@@ -311,6 +311,28 @@ The capacitance estimates are the measurement on r009, so the table also shows h
    * - share within 30 ps
      - 99.6% (2 endpoints outside)
 
-The global-route estimate is pessimistic on every net of the largest path, by 10 to 25% in capacitance, because the global routes run longer than the detailed ones.
+The global-route estimate is pessimistic on every net of the largest path, by 19 to 42% in wire capacitance.
 Ten cells deep, that adds up to 55.7 ps.
-The two endpoints outside 30 ps stand as a miss in ``signoff/pending``.
+Written out as SPEF and compared net by net with the extraction, the global routes of the whole partition read 8.7% more wire capacitance in total, and the excess falls with the size of the net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted wire capacitance of the net
+     - nets
+     - global route over extraction, median
+   * - below 0.5 fF
+     - 14,823
+     - 1.21
+   * - 0.5 to 5 fF
+     - 7,010
+     - 1.11 to 1.13
+   * - 5 to 10 fF
+     - 928
+     - 1.07
+   * - above 10 fF
+     - 444
+     - 1.01
+
+Since the layers' R and C per um agree within 1.8%, the excess is length, and it is largest on the shortest nets, where the global routes' way of reaching the pins within their 0.57 um routing cells counts for most.
+No layer value can take that out without moving the layer figures outside 5%, so the two endpoints outside 30 ps stand as a miss in ``signoff/pending``.
