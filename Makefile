@@ -266,6 +266,7 @@ handoff:
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,spmv_part,$(PART),$(PART)/views/spmv_part.lef $(PART)/views/spmv_part_ss.lib $(PART)/views/spmv_part_tt.lib $(PART)/views/spmv_part_ff.lib)
 	$(call handoff_level,spmv_top,$(TOP),)
+	cp doc/correlation.rst $(HANDOFF)/correlation.rst
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -236,103 +236,4 @@ The script takes the 500 worst endpoints of each session and compares the two sl
 ``--skip-slack`` runs the first part alone, and ``--def``, ``--rules`` and ``--rc`` name other inputs.
 The check was seen to fail on the kit's own layer values (M2 resistance 1.56 of extraction, r007) and on a missing input.
 
-On the routed partition of r010 the layer figures pass and the slack figures fail on two endpoints.
-R is in ohm per um and C in fF per um:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - wire um
-     - R estimate
-     - R extracted
-     - ratio
-     - C estimate
-     - C extracted
-     - ratio
-   * - M2
-     - 25,277
-     - 29.71
-     - 29.78
-     - 0.998
-     - 0.1856
-     - 0.1856
-     - 1.000
-   * - M3
-     - 46,510
-     - 31.29
-     - 31.31
-     - 0.999
-     - 0.1536
-     - 0.1526
-     - 1.007
-   * - M4
-     - 33,629
-     - 18.04
-     - 18.03
-     - 1.001
-     - 0.1735
-     - 0.1727
-     - 1.005
-   * - M5
-     - 23,460
-     - 18.99
-     - 18.99
-     - 1.000
-     - 0.1626
-     - 0.1655
-     - 0.982
-   * - M6
-     - 16,921
-     - 11.88
-     - 11.88
-     - 1.000
-     - 0.1705
-     - 0.1701
-     - 1.002
-
-The capacitance estimates are the measurement on r009, so the table also shows how far one layout's capacitance moves in the next (at most 1.8%, on M5).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - endpoints compared
-     - 518 (the 500 worst of each stage)
-   * - worst slack, global route and extracted
-     - 10.1 ps and 18.1 ps
-   * - mean difference, global route less extracted
-     - -10.7 ps
-   * - mean absolute difference
-     - 11.0 ps
-   * - largest difference
-     - -55.7 ps (``u_inq.read_value[16]$_DFFE_PP_/D``)
-   * - share within 30 ps
-     - 99.6% (2 endpoints outside)
-
-The global-route estimate is pessimistic on every net of the largest path, by 19 to 42% in wire capacitance.
-Ten cells deep, that adds up to 55.7 ps.
-Written out as SPEF and compared net by net with the extraction, the global routes of the whole partition read 8.7% more wire capacitance in total, and the excess falls with the size of the net:
-
-.. list-table::
-   :header-rows: 1
-
-   * - extracted wire capacitance of the net
-     - nets
-     - global route over extraction, median
-   * - below 0.5 fF
-     - 14,823
-     - 1.21
-   * - 0.5 to 5 fF
-     - 7,010
-     - 1.11 to 1.13
-   * - 5 to 10 fF
-     - 928
-     - 1.07
-   * - above 10 fF
-     - 444
-     - 1.01
-
-Since the layers' R and C per um agree within 1.8%, the excess is length, and it is largest on the shortest nets, where the global routes' way of reaching the pins within their 0.57 um routing cells counts for most.
-No layer value can take that out without moving the layer figures outside 5%, so the two endpoints outside 30 ps stand as a miss in ``signoff/pending``.
+The figures of the final layouts are in the Correlation note.
