@@ -3,7 +3,7 @@ r010: measured layer capacitance and routing-marker repair
 
 The fit of r009 set the flow's capacitance of M2 to M6 from a least-squares fit of net capacitance over layer lengths.
 On the r009 partition the same fit gave M3 8% lower than on r007, so the fit could not show the 5% that the correlation target asks.
-The correlation now extracts the routed partition as sign-off does and again with each layer's capacitance tables raised 10%; the rise of the total over the step is that layer's capacitance (doc/checks.rst).
+The correlation now extracts the routed partition as sign-off does and again with each layer's capacitance tables raised 10%; the rise of the total over the step is that layer's capacitance (Own checks, section Parasitic correlation).
 Measured so on r009 and on r007, the layers agree within 2% (M5 within 5%), and ``flow/tech/layer_capacitance.txt`` now holds the r009 measurement.
 
 Both levels were built again from these values:
@@ -133,3 +133,25 @@ The top's whole run had reported these lines when this record was written, after
    PASS  slack        48 of 48 items passed
 
 Its routing check had found 44 markers west of x = 42.84 um and 22 between 42.84 and 120 um, and its IR drop, power and clock checks had not reported.
+
+A second whole run of the top, on the same layout rebuilt from the r010 commit, finished in 3 hours 8 minutes and passed every check but ``levels``:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 3255 s
+   PASS  power        4 of 4 items passed, 7389 s
+   PASS  clocks       16 of 16 items passed, 10588 s
+   PASS  ir           2 of 2 items passed, 10958 s
+   PASS  routing      5 of 5 items passed, 11314 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail spmv_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+The top's setup slack is +54.0 ps and its hold slack +10.0 ps, IR drop is 0.68% on VDD and 0.90% on VSS against its share of 2.25%, and its own cells draw 32.9 mW on the workload at TT.
+``levels`` failed because the build folder had been emptied since the partition's own run, so no run in it had judged the rebuilt partition's GDS.
+The partition's whole run was then made again on its rebuilt layout (SIGNOFF PASS, the same figures), and ``levels`` of the top, run alone beside it, passed:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 28 s
+
+A whole top run after the partition's, which would give the single verdict, was not made in this pass.

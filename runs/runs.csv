@@ -46,4 +46,5 @@ r010,spmv_top,place,28.0,0,,,,80679,runs/r010_measured_capacitance.rst
 r010,spmv_top,cts,28.7,0,9.9,,,81113,runs/r010_measured_capacitance.rst
 r010,spmv_top,grt,39.8,0,10.8,0,,82919,runs/r010_measured_capacitance.rst
 r010,spmv_top,route,46.0,0,10.0,,0,82919,runs/r010_measured_capacitance.rst
+r010,spmv_top,signoff,54.0,0,10.0,,0,82919,runs/r010_measured_capacitance.rst
 r011,spmv_top,route,45.9,0,10.0,,0,82919,runs/r011_routing_check.rst

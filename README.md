@@ -7,7 +7,7 @@ Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in
 
 ![spmv_top placed: partitions in two rows of four around the spine](doc/images/spmv_top.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS. The top's whole sign-off run passes every check that has reported but routing, whose checker finds notch and end-of-line markers that the flow's own repair did not see (see Status).
+**Status: not signed off in one run.** The partition gives SIGNOFF PASS. The top's whole run passed every check but `levels`, which had no partition run to read in the emptied build folder; after the partition's run, `levels` alone passes. A whole top run that follows the partition's, as `make signoff` does, has not been made. Post-global-route slack misses its 30 ps correlation target on 2 of 518 endpoints (see Status).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Figures come from the layouts that this commit's flow builds (run r010, records 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +18.3 ps, hold +9.9 ps (FF) | partition sign-off, r010 |
-| | | top: setup and hold pass in both modes at both corners (48 items), on the partition's Liberty; flow route +46.0 ps setup, +10.0 ps hold (FF) | top sign-off, r010 |
+| | | top: setup +54.0 ps, hold +10.0 ps, both modes and corners, on the partition's Liberty | top sign-off, r010 |
 | | | flat across both levels: setup +12.8 ps, hold +9.9 ps at FF | `make check-flat-timing`, r010 |
 | fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r010 |
 | sustained rate, random rows | at least 12 nonzeros a cycle | 13.50 | bench run `test=workload` |
@@ -25,13 +25,13 @@ Figures come from the layouts that this commit's flow builds (run r010, records 
 | SLVT share | at most 35% of instances | partition 9.0%, top 8.6% (routed) | `make check-slvt`, r010 |
 | idle standard-cell power | at most 15% of full load | 2.0% (3.25 of 160 mW, routed netlists with parasitics) | `make check-idle-power`, r010 |
 | static IR drop, partition share | 0.75% | 0.42% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r010 |
-| static IR drop, top share | 2.25% | not reported yet: the r010 run had not reached it at this commit | |
+| static IR drop, top share | 2.25% | 0.68% (VDD), 0.90% (VSS), from 70 and 63 bump points | top sign-off, r010 |
 | pre-route R and C against extraction, routed partition | within 5% per layer | within 1.8% on M2 to M6 | `make check-rc`, r010 |
 | post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 516 of 518 within; largest -55.7 ps (miss) | `make check-rc`, r010 |
 | cells at first synthesis | 36,000 / 32,000 planned | partition 19,393; top's own logic 63,775 | r000 |
 | mutants caught | 85% of 30, 70% of 20 | met at both levels | sign-off mutants |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage |
-| stage setup margins | placement +15, tree -15, global route -10, route -5, sign-off 0 ps | met at both levels | [doc/flow.rst](doc/flow.rst) |
+| stage setup margins | placement +15, tree -15, global route -10, route -5, sign-off 0 ps | met at every stage of both levels | [doc/correlation.rst](doc/correlation.rst) |
 
 
 ## Status
@@ -40,15 +40,16 @@ The RTL is frozen (see the specification's RTL freeze section), and both levels 
 
 Closed:
 - `spmv_part` signs off: a whole `signoff run` gives SIGNOFF PASS, with its figures recorded in `runs/signoff.csv`.
-- The top's whole sign-off run of r010 passes size, design, structure, bench, coverage, equivalence, RTL, gate-level simulation, mutants, crossings, LVS, placement, DRC (the M7 straps cleared rule M7.W.2), grid, macros, parasitics, electrical, slack and corners.
+- `spmv_top` passes 28 checks of its whole run on the r010 layout (bench, coverage, mutants, equivalence, crossings, timing in both modes at both corners, clocks, electrical, power, IR drop, placement, grid, routing, DRC and LVS among them), with its figures recorded in `runs/signoff.csv`. Its `levels` check failed in that run because the partition's own run was not yet in the build folder; run alone after it, `levels` passes.
+- Sign-off's routing check finds no violation on the top. The markers that OpenROAD's checker reports at one tile size all lie 2 um from its tile edges, and the check drops them (runs/r011).
 - The testbench passes on the RTL at both levels in Verilator through the sign-off command, and in the four-state simulator; the workload sustains 13.50 nonzeros a cycle.
 - Mutants and coverage meet their bars at both levels; CI runs the benches with coverage and mutants, the flow through detailed routing, equivalence of both routed netlists with the RTL, early sign-off, and the floorplan, scan and SLVT checks.
 - The project's own checks pass on the routed layouts: four-state reset, scan shift through all 40 chains, SLVT share, idle power and flat timing; the flow's layer R and C are within 1.8% of extraction.
 - Every finding of the design review has its test or run (doc/design_review.rst).
 
-Open (each stands in `signoff/pending`):
-- `spmv_top` is not signed off. Sign-off's routing check finds markers on the top's routes (end-of-line keep-out and spacing, notches of a few nm within a net, on M2 to M5), which the router's own check passes. The flow repairs the markers that the same checker finds on its own gcell grid (64 to none in four rounds, r010), but the checker finds others on sign-off's grids; a repair on those grids did not converge (259 to 70 in five rounds, runs/r010). The whole run had not finished its routing, IR drop, power and clock checks when this commit was made.
-- Post-global-route slack on the routed partition differs from extracted slack by more than 30 ps on 2 of 518 endpoints (largest -55.7 ps), because global routes run longer than detailed ones on a ten-cell path.
+Open:
+- One whole top run after the partition's run, to give SIGNOFF PASS in a single run (about three hours).
+- In `signoff/pending`: post-global-route slack on the routed partition differs from extracted slack by more than 30 ps on 2 of 518 endpoints (largest -55.7 ps). Net by net, the global routes read 8.7% more wire capacitance than extraction, a median 21% on the shortest nets, while the layers' R and C per um agree within 1.8%, so no layer value removes the excess without breaking the per-layer target (correlation note).
 
 The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
@@ -59,7 +60,7 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 | `make ci` | the test command: model self-check, cases, testbenches and mutants through the sign-off command, both levels through detailed routing, equivalence, early sign-off, and the floorplan, scan and SLVT checks |
 | `make gds` | both levels from RTL to GDS under `build/flow/`, the partition first |
 | `make signoff` | a clean rebuild of both levels, the whole sign-off run of each, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level under `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level under `build/handoff/`, with the correlation note |
 | `make equiv` | proves each routed netlist equal to the RTL |
 | `make part-bench`, `make top-bench` | the testbenches through the sign-off command |
 | `make model` | the Murphi models of the partition loop and the links (outside CI) |
@@ -77,7 +78,8 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | the Murphi models and their counterexamples |
 | [doc/flow.rst](doc/flow.rst) | the flow, technology set-up, constraints, outlines and stage margins |
-| [doc/checks.rst](doc/checks.rst) | the project's own checks and their figures |
+| [doc/checks.rst](doc/checks.rst) | the project's own checks and how they measure |
+| [doc/correlation.rst](doc/correlation.rst) | the flow's RC estimates and stage margins against sign-off, on the final layouts (also in the hand-off) |
 | [doc/integration.rst](doc/integration.rst) | hand-off views and what chip integration must provide |
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [runs/](runs/) | the run table and a record of each run that decided something |
