@@ -11,7 +11,7 @@ Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in
 
 ## Targets and results
 
-Figures come from the layouts that this commit's flow builds (run r010, records in [runs/](runs/)), and the sign-off lines from whole `signoff run`s of those layouts (excerpts in [doc/signoff/](doc/signoff/)).
+Figures come from the layouts that this commit's flow builds (run r010, records in [runs/](runs/)), and the sign-off lines from whole `signoff run`s of those layouts (excerpts in [doc/signoff/](doc/signoff/)). The runs read layouts built from commit fdc3d2d; the later commits change no flow input but one comment, and the top's routed DEF rebuilt after it has the same checksum.
 
 | target | limit | measured | source |
 |---|---|---|---|
