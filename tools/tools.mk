@@ -8,9 +8,6 @@ SYNTH := gatesyn tools/synth.tcl
 # Place and route: laypnr runs OpenROAD scripts, with settings of its own from the hooks folder
 PNR := FLOW_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
 
-# OpenROAD for the routing-marker check, whose markers laypnr's own check does not report
-OPENROAD := openroad -threads $(THREADS) -no_splash -exit
-
 # Equivalence and simulation, for later stages
 EQUIV := eqcheck
 SIM := poppy
