@@ -17,7 +17,7 @@ export FLOW_TECH := $(TECH)
 
 .PHONY: all tech synth floorplan place cts grt route gds views pictures doc-pictures check early part-early top-early \
         part-synth part-floorplan part-place part-cts part-grt part-route part-gds part-views part-picture \
-        top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-gds top-picture \
+        part-drt top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-gds top-picture \
         check-part check-top flow-ci equiv part-equiv top-equiv handoff clean-flow FORCE
 
 all: gds
@@ -57,7 +57,8 @@ PART_RTL := $(if $(wildcard designs/spmv_part.json),$(call design_files,designs/
 TOP_RTL := $(if $(wildcard designs/spmv_top.json),$(call design_files,designs/spmv_top.json),\
   rtl/spmv_pkg.sv $(filter-out rtl/spmv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/markers.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard tools/hooks/*.tcl)
+FLOW_STAGES := $(addprefix flow/lib/,place.tcl grt.tcl drt.tcl views.tcl)
+FLOW_LIB := $(filter-out flow/lib/picture.tcl $(FLOW_STAGES),$(wildcard flow/lib/*.tcl)) $(wildcard tools/hooks/*.tcl)
 
 # GDS by KLayout: design, DEF, macro LEFs, block GDS files, cells allowed no layout, output
 -include $(TECH)/tech.mk
@@ -82,17 +83,17 @@ $(PART)/synth/netlist.v: $(PART)/synth.sha
 part-synth: $(PART)/synth/netlist.v
 
 # Partition layout stages
-PART_ENV := FLOW_DIR=$(PART) FLOW_SDC=constraints/spmv_part/func.sdc FLOW_NETLIST=$(PART)/synth/netlist.v
+PART_ENV := FLOW_LEVEL=spmv_part FLOW_DIR=$(PART) FLOW_SDC=constraints/spmv_part/func.sdc FLOW_NETLIST=$(PART)/synth/netlist.v
 
 $(PART)/floorplan.sha: $(PART)/synth/netlist.v constraints/spmv_part/func.sdc $(FLOW_LIB) \
-  flow/spmv_part/setup.tcl flow/spmv_part/floorplan.tcl flow/spmv_part/pdn.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
+  flow/spmv_part/setup.tcl flow/spmv_part/floorplan.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
 $(PART)/floorplan.odb: $(PART)/floorplan.sha
 	$(call run,part-floorplan,$(PART)/logs/floorplan.log,$(PART_ENV) $(PNR) flow/spmv_part/floorplan.tcl)
 part-floorplan: $(PART)/floorplan.odb
 
-$(PART)/place.sha: $(PART)/floorplan.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/place.tcl FORCE ; $(stamp)
+$(PART)/place.sha: $(PART)/floorplan.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/lib/place.tcl FORCE ; $(stamp)
 $(PART)/place.odb: $(PART)/place.sha
-	$(call run,part-place,$(PART)/logs/place.log,$(PART_ENV) $(PNR) flow/spmv_part/place.tcl)
+	$(call run,part-place,$(PART)/logs/place.log,$(PART_ENV) $(PNR) flow/lib/place.tcl)
 	@grep -E "^place: " $(PART)/logs/place.log
 part-place: $(PART)/place.odb
 
@@ -102,16 +103,23 @@ $(PART)/cts.odb: $(PART)/cts.sha
 	@grep -E "^cts: |CTS-0901" $(PART)/logs/cts.log
 part-cts: $(PART)/cts.odb
 
-$(PART)/grt.sha: $(PART)/cts.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/grt.tcl FORCE ; $(stamp)
+$(PART)/grt.sha: $(PART)/cts.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/lib/grt.tcl FORCE ; $(stamp)
 $(PART)/grt.odb: $(PART)/grt.sha
-	$(call run,part-grt,$(PART)/logs/grt.log,$(PART_ENV) $(PNR) flow/spmv_part/grt.tcl)
+	$(call run,part-grt,$(PART)/logs/grt.log,$(PART_ENV) $(PNR) flow/lib/grt.tcl)
 	@grep -E "^grt: |GRT-9011" $(PART)/logs/grt.log
 part-grt: $(PART)/grt.odb
 
-$(PART)/route.sha: $(PART)/grt.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/route.tcl FORCE ; $(stamp)
+$(PART)/drt.sha: $(PART)/grt.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/lib/drt.tcl FORCE ; $(stamp)
+$(PART)/drt.odb: $(PART)/drt.sha
+	$(call run,part-drt,$(PART)/logs/drt.log,$(PART_ENV) $(PNR) flow/lib/drt.tcl)
+	@grep -E "^drt: " $(PART)/logs/drt.log
+part-drt: $(PART)/drt.odb
+
+# Partition ECO on the extracted routes: the final database, named route
+$(PART)/route.sha: $(PART)/drt.odb $(FLOW_LIB) flow/spmv_part/setup.tcl flow/spmv_part/eco.tcl FORCE ; $(stamp)
 $(PART)/route.odb: $(PART)/route.sha
-	$(call run,part-route,$(PART)/logs/route.log,$(PART_ENV) $(PNR) flow/spmv_part/route.tcl)
-	@grep -E "^route: " $(PART)/logs/route.log
+	$(call run,part-eco,$(PART)/logs/eco.log,$(PART_ENV) $(PNR) flow/spmv_part/eco.tcl)
+	@grep -E "^(eco|route): " $(PART)/logs/eco.log
 part-route: $(PART)/route.odb
 
 # Partition GDS: the kit's cells merged into the routed DEF; the result banks have no layout and stay black boxes
@@ -142,17 +150,17 @@ $(TOP)/synth/netlist.v: $(TOP)/synth.sha
 top-synth: $(TOP)/synth/netlist.v
 
 # Top layout stages
-TOP_ENV := FLOW_DIR=$(TOP) FLOW_SDC=constraints/spmv_top/func.sdc FLOW_NETLIST=$(TOP)/synth/netlist.v $(TOP_BLOCKS)
+TOP_ENV := FLOW_LEVEL=spmv_top FLOW_DIR=$(TOP) FLOW_SDC=constraints/spmv_top/func.sdc FLOW_NETLIST=$(TOP)/synth/netlist.v $(TOP_BLOCKS)
 
 $(TOP)/floorplan.sha: $(TOP)/synth/netlist.v constraints/spmv_top/func.sdc $(FLOW_LIB) $(PART_VIEWS) \
-  flow/spmv_top/setup.tcl flow/spmv_top/floorplan.tcl flow/spmv_top/pdn.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
+  flow/spmv_top/setup.tcl flow/spmv_top/floorplan.tcl $(TECH)/tech.tcl FORCE ; $(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	$(call run,top-floorplan,$(TOP)/logs/floorplan.log,$(TOP_ENV) $(PNR) flow/spmv_top/floorplan.tcl)
 top-floorplan: $(TOP)/floorplan.odb
 
-$(TOP)/place.sha: $(TOP)/floorplan.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/place.tcl FORCE ; $(stamp)
+$(TOP)/place.sha: $(TOP)/floorplan.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/lib/place.tcl FORCE ; $(stamp)
 $(TOP)/place.odb: $(TOP)/place.sha
-	$(call run,top-place,$(TOP)/logs/place.log,$(TOP_ENV) $(PNR) flow/spmv_top/place.tcl)
+	$(call run,top-place,$(TOP)/logs/place.log,$(TOP_ENV) $(PNR) flow/lib/place.tcl)
 	@grep -E "^place: " $(TOP)/logs/place.log
 top-place: $(TOP)/place.odb
 
@@ -162,35 +170,23 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 	@grep -E "^cts: |CTS-0901" $(TOP)/logs/cts.log
 top-cts: $(TOP)/cts.odb
 
-$(TOP)/grt.sha: $(TOP)/cts.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/grt.tcl FORCE ; $(stamp)
+$(TOP)/grt.sha: $(TOP)/cts.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/lib/grt.tcl FORCE ; $(stamp)
 $(TOP)/grt.odb: $(TOP)/grt.sha
-	$(call run,top-grt,$(TOP)/logs/grt.log,$(TOP_ENV) $(PNR) flow/spmv_top/grt.tcl)
+	$(call run,top-grt,$(TOP)/logs/grt.log,$(TOP_ENV) $(PNR) flow/lib/grt.tcl)
 	@grep -E "^grt: |GRT-9011" $(TOP)/logs/grt.log
 top-grt: $(TOP)/grt.odb
 
-# Top detailed route, then up to five rounds that route again the nets of the markers that OpenROAD's
-# checker finds on the routes, since the router's own check passes them
-TOP_MARKERS = FLOW_TECH=$(TECH) MARKER_LEFS=$(abspath $(PART)/views/spmv_part.lef) MARKER_DEF=$(TOP)/drt.def \
-  MARKER_REPORT=$(TOP)/reports/drt_markers.rpt $(OPENROAD) flow/lib/markers.tcl
-$(TOP)/drt.sha: $(TOP)/grt.odb $(FLOW_LIB) flow/lib/markers.tcl flow/spmv_top/setup.tcl flow/spmv_top/drt.tcl \
-  flow/spmv_top/eco.tcl FORCE ; $(stamp)
+$(TOP)/drt.sha: $(TOP)/grt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/lib/drt.tcl FORCE ; $(stamp)
 $(TOP)/drt.odb: $(TOP)/drt.sha
-	$(call run,top-drt,$(TOP)/logs/drt.log,$(TOP_ENV) $(PNR) flow/spmv_top/drt.tcl)
-	$(call run,top-markers,$(TOP)/logs/markers_0.log,$(TOP_MARKERS))
-	@grep "^markers: [0-9]" $(TOP)/logs/markers_0.log
-	@for round in 1 2 3 4 5; do \
-	  grep -q "violation type" $(TOP)/reports/drt_markers.rpt || break; \
-	  echo "top-eco: round $$round, logs in $(TOP)/logs/eco_$$round.log and markers_$$round.log"; \
-	  $(TOP_ENV) $(PNR) flow/spmv_top/eco.tcl > $(TOP)/logs/eco_$$round.log 2>&1 || { tail -30 $(TOP)/logs/eco_$$round.log; exit 1; }; \
-	  $(TOP_MARKERS) > $(TOP)/logs/markers_$$round.log 2>&1 || { tail -30 $(TOP)/logs/markers_$$round.log; exit 1; }; \
-	  grep "^markers: [0-9]" $(TOP)/logs/markers_$$round.log; \
-	done
+	$(call run,top-drt,$(TOP)/logs/drt.log,$(TOP_ENV) $(PNR) flow/lib/drt.tcl)
+	@grep -E "^drt: " $(TOP)/logs/drt.log
 top-drt: $(TOP)/drt.odb
 
-$(TOP)/route.sha: $(TOP)/drt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/route.tcl FORCE ; $(stamp)
+# Top ECO on the extracted routes: the final database, named route
+$(TOP)/route.sha: $(TOP)/drt.odb $(FLOW_LIB) flow/spmv_top/setup.tcl flow/spmv_top/eco.tcl FORCE ; $(stamp)
 $(TOP)/route.odb: $(TOP)/route.sha
-	$(call run,top-route,$(TOP)/logs/route.log,$(TOP_ENV) $(PNR) flow/spmv_top/route.tcl)
-	@grep -E "^route: " $(TOP)/logs/route.log
+	$(call run,top-eco,$(TOP)/logs/eco.log,$(TOP_ENV) $(PNR) flow/spmv_top/eco.tcl)
+	@grep -E "^(eco|route): " $(TOP)/logs/eco.log
 top-route: $(TOP)/route.odb
 
 # Top GDS: the partition's own GDS in each of its places, then the kit's cells

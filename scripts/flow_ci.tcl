@@ -5,7 +5,7 @@ if {![llength $argv]} {
     exit 2
 }
 
-# Keys of signoff/pending that the flow may leave open: flow-LEVEL-drc, flow-LEVEL-setup, flow-LEVEL-hold and flow-LEVEL-wiring
+# Keys of signoff/pending that the flow may leave open: flow-LEVEL-drc, flow-LEVEL-setup, flow-LEVEL-hold, flow-LEVEL-margin and flow-LEVEL-wiring
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -64,8 +64,20 @@ foreach dir $argv {
     verdict $level unrouted [expr {$figure(unrouted_nets) == 0}] "unrouted nets $figure(unrouted_nets)"
     verdict $level wiring [expr {$figure(wiring_faults) == 0}] "wiring faults $figure(wiring_faults)" 1
     verdict $level drc [expr {$figure(router_markers) == 0}] "router markers: $figure(router_markers)" 1
-    if {[info exists figure(routing_markers)]} {
-        verdict $level drc [expr {$figure(routing_markers) == 0}] "routing markers of the checker after repair: $figure(routing_markers)" 1
+    # Setup margin of every stage, as its report judged it
+    foreach stage {place cts grt drt route} {
+        set report $dir/reports/$stage.txt
+        set line ""
+        if {[file exists $report]} {
+            set channel [open $report]
+            foreach text [split [read $channel] \n] { if {[string match "$stage: setup margin *" $text]} { set line $text } }
+            close $channel
+        }
+        if {$line eq ""} {
+            verdict $level margin 0 "$stage: no setup margin line in $report"
+        } else {
+            verdict $level margin [regexp { met by } $line] $line 1
+        }
     }
     verdict $level setup [expr {$figure(setup_slow_ps) >= 0}] "setup slack at the slow corner: $figure(setup_slow_ps) ps" 1
     verdict $level hold [expr {$figure(hold_slow_ps) >= 0 && $figure(hold_fast_ps) >= 0}] "hold slack: $figure(hold_slow_ps) ps slow, $figure(hold_fast_ps) ps fast" 1

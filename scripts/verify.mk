@@ -1,6 +1,7 @@
 # Verification targets
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS := 12
 
 .PHONY: signoff release-part release-top release-scripts release-layout ci cases cases-check model-check part-bench top-bench part-mutants top-mutants part-function top-function model model-fault
 
@@ -47,16 +48,16 @@ signoff:
 	$(MAKE) -k release-part release-top release-scripts release-layout
 
 release-part:
-	signoff run signoff/spmv_part.toml -j 4 --out $(SIGNOFF_OUT)/release/spmv_part
+	signoff run signoff/spmv_part.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/release/spmv_part
 
 release-top:
-	signoff run signoff/spmv_top.toml -j 4 --out $(SIGNOFF_OUT)/release/spmv_top
+	signoff run signoff/spmv_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/release/spmv_top
 
 release-scripts:
 	$(MAKE) check-reset-x check-scan check-slvt check-idle-power check-flat-timing check-rc CHECK_LAYOUT=route
 
 release-layout:
-	$(MAKE) check
+	$(MAKE) check flow-ci
 
 # Model-check the protocol outside CI
 include model/murphi/model.mk

@@ -129,8 +129,8 @@ proc flow_cap_slvt {cap} {
     return $moved
 }
 
-# Setup margin in ps that each stage must leave at the slow corner
-array set flow_margin {place 15 cts -15 grt -10 route -5}
+# Setup margin in ps that each stage must leave at the slow corner, derived in the flow page from every run signed off
+array set flow_margin {place 25 cts 10 grt -5 drt -5 route -5}
 
 # Worst slack of one kind at one corner, in ps
 proc flow_slack {kind corner} {
@@ -368,4 +368,90 @@ proc flow_checks {stage} {
         puts "$stage: $name $value"
     }
     close $channel
+}
+
+# Violations that extraction shows at both corners: setup and hold slack in ps, and slew, capacitance and fan-out counts
+proc flow_violations {} {
+    set found [dict create \
+        setup_slow [flow_slack max slow] \
+        hold_slow [flow_slack min slow] \
+        hold_fast [flow_slack min fast] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    puts [format "eco: setup %.1f ps at the slow corner, hold %.1f ps slow and %.1f ps fast" \
+        [dict get $found setup_slow] [dict get $found hold_slow] [dict get $found hold_fast]]
+    puts [format "eco: %d slew, %d capacitance and %d fan-out violations" \
+        [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]]
+    return $found
+}
+
+proc flow_has_violations {found} {
+    dict with found {
+        return [expr {$setup_slow < 0 || $hold_slow < 0 || $hold_fast < 0 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
+    }
+}
+
+# Each instance's master, place and orientation, and each signal net's pins, to find what a repair touched
+proc flow_snapshot {} {
+    set block [ord::get_db_block]
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+    }
+    return [list $insts $nets]
+}
+
+# Signal nets whose pins changed, or whose cells were added, resized or moved since a snapshot
+proc flow_touched_nets {snapshot} {
+    lassign $snapshot insts nets
+    set block [ord::get_db_block]
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        set pins [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+        set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne $pins}]
+        foreach term [$net getITerms] {
+            if {$changed} break
+            set inst [$term getInst]
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            if {![dict exists $insts [$inst getName]] || [dict get $insts [$inst getName]] ne $now} { set changed 1 }
+        }
+        if {$changed} { lappend touched $net }
+    }
+    return $touched
+}
+
+# Repair a routed layout on its global routes, then route the touched nets again in detail and fill
+proc flow_eco_repair {level hold_margin filler_cells} {
+    set reports [flow_dir]/reports
+    remove_fillers
+    set before [flow_snapshot]
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design
+    flow_hook ${level}_repair
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+
+    # Take the wires off every touched net, so that the router lays them again on fresh guides
+    set touched [flow_touched_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    check_antennas -report_file $reports/antenna.rpt
+
+    filler_placement $filler_cells
+    global_connect
+    check_placement
 }

@@ -23,7 +23,7 @@ flow_report_clock cts_tree
 repair_design
 detailed_placement
 estimate_parasitics -placement
-flow_hook top_repair
+flow_hook ${level}_repair
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

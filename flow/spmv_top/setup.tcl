@@ -7,7 +7,7 @@ set level spmv_top
 set block_master spmv_part
 set block_width 72.144
 set block_height 116.64
-set channel_width 12.096
+set channel_width 11.664
 set spine_height 90.18
 set west_width 45.792
 set east_width 30.24

@@ -1,0 +1,30 @@
+# Global route
+
+source flow/lib/common.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+# Read the clock tree at both corners
+read_db [flow_dir]/cts.odb
+flow_read_corners
+flow_read_constraints_on_tree
+flow_routing_layers $level
+
+# Route globally and time on the routes
+global_route -verbose -congestion_report_file [flow_dir]/reports/congestion.rpt
+estimate_parasitics -global_routing
+flow_read_constraints_on_tree
+flow_report grt_before
+
+# Repair on the global routes and update them
+global_route -start_incremental
+repair_design
+flow_hook ${level}_repair
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+flow_report_clock grt_clock
+flow_report grt
+flow_save grt
