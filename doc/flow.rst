@@ -6,6 +6,11 @@ The partition ``spmv_part`` is hardened once, and the top ``spmv_top`` places it
 Each level runs the same stages, driven by make, and every stage saves a database and a DEF under ``build/flow/LEVEL/``.
 The tools that run each step are listed in the README of the tools folder.
 
+The stages that both levels share are in ``flow/lib/`` (``place.tcl``, ``grt.tcl``, ``drt.tcl`` and the views), with the procedures they repeat in ``common.tcl`` and ``scan.tcl``.
+Each level keeps four files of its own in ``flow/LEVEL/``: ``setup.tcl`` (outline, macros, pins, grid, chains and stage settings), ``floorplan.tcl`` (outline, macro places, keep-outs, power grid and pins), ``cts.tcl`` (the clock tree and the repair after it) and ``eco.tcl`` (the repair of the routed database).
+Make passes the level to a shared stage as ``FLOW_LEVEL``, and the stage reads that level's settings.
+A tool's own settings for a step stand in its hooks folder (``LEVEL_repair.tcl``), which a stage sources where the tool has one.
+
 Running the flow
 ----------------
 
@@ -26,10 +31,10 @@ Running the flow
      - ``cts.odb`` and ``cts.def``, the clock tree with setup and hold repaired
    * - ``make part-grt``, ``make top-grt``
      - ``grt.odb`` and ``grt.def``, global routes with repair on them
-   * - ``make top-drt``
-     - ``drt.odb`` and ``drt.def`` of the top, routed in detail, after the rounds of marker checks
+   * - ``make part-drt``, ``make top-drt``
+     - ``drt.odb``, ``drt.def`` and ``drt.spef``, routed in detail, filled and extracted
    * - ``make part-route``, ``make top-route``
-     - ``route.odb``, ``route.def`` and ``route.spef``, routed in detail and filled
+     - ``route.odb``, ``route.def`` and ``route.spef``, the final database after the ECO stage
    * - ``make part-gds``, ``make top-gds``
      - ``final.gds``
    * - ``make part-views``
@@ -49,7 +54,7 @@ A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp (``STAGE.sha``) that holds a hash of its inputs, and make rewrites the stamp only when that hash changes.
 The inputs of a stage are its scripts, the shared procedures, its constraints, the technology set-up and the result of the stage before it.
 The top's stages also take the partition's views, which are written from the routed partition, so a new partition layout carries through to the top.
-On this machine the partition runs from synthesis to GDS in about 2 minutes and the top in about 15, most of it in the rounds of marker checks after detailed routing.
+On this machine the partition runs from synthesis to GDS in about 3 minutes and the top in about 10, most of it in detailed routing.
 
 Technology set-up
 -----------------
@@ -123,13 +128,13 @@ Floorplans
      - top
    * - die
      - 72.144 by 116.64 um
-     - 400.896 by 324.54 um
+     - 399.6 by 324.54 um
    * - core
      - 71.064 by 115.56 um, 0.54 um inside the die
-     - 399.816 by 323.46 um, 0.54 um inside the die
+     - 398.52 by 323.46 um, 0.54 um inside the die
    * - macros
      - four result banks at the north edge (y 82.08 um), two facing pairs (MY at 0.576 um, R0 at 21.904, MY at 41.904, R0 at 63.232), pins towards each pair's 12.968 um channel, the outer banks at the core's edges
-     - eight partitions in two rows of four at x 45.792, 130.032, 214.272 and 298.512 um, 12.096 um apart, top row R0 at y 207.36 um and bottom row MX at 0.54 um, around a 90.18 um spine
+     - eight partitions in two rows of four at x 45.792, 129.6, 213.408 and 297.216 um, 11.664 um apart, top row R0 at y 207.36 um and bottom row MX at 0.54 um, around a 90.18 um spine
    * - pins
      - south edge on M3 and M5: lanes from 16.2 to 59.04 um, drain from 2.88 to 16.2 um, credit, control and scan from 59.04 to 69.696 um
      - streams on the west edge at the spine, drain on the east edge, AHB-Lite and both resets under the west zone, ``clk`` at the central channel, each partition's scan ports at the foot of the channel beside it, ``scan_en`` at the east end of the south edge, and each of the top's own chains at the foot nearest its end flops
@@ -181,11 +186,16 @@ Routed on this outline, the partition has 5,034 um2, or 61.3% (r009).
 Top outline
 ~~~~~~~~~~~
 
-The top follows from the partition's size, the channels and the spine:
+The top follows from the partition's size, the channels and the spine.
+A plain channel may be at most 12 um wide, and the partitions' columns stay on the 0.432 um pitch of sites and pin tracks, so the widest channel within the limit is 27 pitches, 11.664 um:
 
-   width = 45.792 + 4 x 72.144 + 3 x 12.096 + 30.24 = 400.896 um
+   width = 45.792 + 4 x 72.144 + 3 x 11.664 + 30.24 = 399.6 um
 
    height = 2 x 116.64 + 90.18 + 2 x 0.54 = 324.54 um
+
+The die is 129,686 um2.
+Up to r011 the channels were 12.096 um (28 pitches), over the limit, and the die was 400.896 um wide.
+The layout check measures every channel between the placed partitions and fails on one wider than 12 um (it failed on the 12.096 um channels of r010).
 
 The spine stays at 90.18 um, because its height is set by the tracks that the broadcast slot and the drain take across it, and not by the partitions.
 The west zone (45.8 um) and the east zone (30.2 um) keep their widths.
@@ -258,19 +268,15 @@ Routing and GDS
 ---------------
 
 Global routing uses the level's signal layers, M2 to M6 in the partition and M2 to M7 at the top, and the stage repairs setup and hold on the global routes in an incremental session, so that the routes follow the changed cells.
-Detailed routing starts from those routes, and the stage then runs the antenna check (ASAP7 has no antenna rules, so it finds nothing), fills every row with filler cells of all three flavours, and saves the database and the DEF.
-It then extracts the parasitics with the kit's rules, writes ``route.spef``, and times both corners on it.
+Detailed routing (``drt``) starts from those routes, and the stage then runs the antenna check (ASAP7 has no antenna rules, so it finds nothing), fills every row with filler cells of all three flavours, saves the database, extracts the parasitics with the kit's rules into ``drt.spef``, and times both corners on it.
 
-At the top, detailed routing is a stage of its own (``drt``), followed by rounds that route again the nets of the markers that OpenROAD's checker reports.
-``flow/lib/markers.tcl`` checks the routed DEF in strips of about 80 um, since the whole die at once takes too much memory.
-``flow/spmv_top/eco.tcl`` then takes off the wires of every marked net and of the signal nets of every cell within 1 um of a marker, and routes them again on fresh global routes.
-The stage repeats the check and the repair up to five times, and the route stage counts the markers left as ``routing_markers``; on r010 four rounds took 64 markers to none.
+The ECO stage (``flow/LEVEL/eco.tcl``) reads the routed database with that extraction at both corners and counts setup and hold misses at each corner and slew, capacitance and fan-out violations.
+When there are none, it prints ``eco: nothing to repair`` and saves the database unchanged as ``route``.
+Otherwise it takes the fillers out, repairs on incremental global routes, takes the wires off every net whose pins changed or whose cells were added, resized or moved, routes those nets again in detail, fills, extracts again and saves ``route``.
+Either way ``route.odb``, ``route.def`` and ``route.spef`` are the final database, which the GDS, the views, sign-off and the project's own checks read.
 
-Note that these markers are not faults of the routes.
-The checker works in tiles of 7 by 7 global-routing cells, and all of the markers lie 2.0 um from a tile edge, where the checker's view of a tile's neighbourhood ends.
-Sign-off's routing check keeps only markers that show at three tile sizes, and it passes the top with and without the rounds (r011).
-The rounds stay in this release so that the signed layout rebuilds from the committed files, and can be dropped at the next change of the top's layout.
-The partition's route stage routes in detail itself, with no such rounds.
+Up to r011 the top's route stage also ran rounds that routed again the nets of markers that OpenROAD's own routing checker reported.
+Every one of those markers lay 2.0 um from an edge of the checker's tiles, none showed at the other tile sizes that sign-off's routing check uses, and that check passed the top without the rounds (r011), so they were removed.
 
 ``flow/lib/gds.py`` merges the kit's cell layouts into the routed DEF in KLayout.
 The result banks have no layout and stay black boxes, and the top takes the partition's own GDS in each of its eight places.
@@ -290,14 +296,16 @@ It fails on any of these:
 - a placement fault, or a macro that is not fixed inside the core
 - a supply pin on no net, or a supply grid that is not connected
 - a signal net without wiring, or a wiring fault
-- a router marker, a routing marker left after the repair, setup slack below 0 at the slow corner, or hold slack below 0 at either corner, unless ``signoff/pending`` lists it
+- a router marker, setup slack below 0 at the slow corner, hold slack below 0 at either corner, or a stage that missed its setup margin (below), unless ``signoff/pending`` lists it
 
-The rows that ``signoff/pending`` may hold for the flow are ``flow-LEVEL-drc``, ``flow-LEVEL-setup`` and ``flow-LEVEL-hold``, each with its figure and cause.
+The rows that ``signoff/pending`` may hold for the flow are ``flow-LEVEL-drc``, ``flow-LEVEL-setup``, ``flow-LEVEL-hold``, ``flow-LEVEL-margin`` and ``flow-LEVEL-wiring``, each with its figure and cause.
+``make signoff`` runs the same verdict on the final databases after the sign-off runs.
 
 Stage margins
 -------------
 
-Each stage must leave at least the setup slack below at the slow corner, with OCV and uncertainty, and its report prints its worst slack against the margin (``cts: setup margin -15 ps met by 21.7 ps``).
+Each stage must leave at least the setup slack below at the slow corner, with OCV and uncertainty, and its report prints its worst slack against the margin (``cts: setup margin 10 ps met by 8.0 ps``).
+``make flow-ci`` fails on a stage that missed its margin.
 
 .. list-table::
    :header-rows: 1
@@ -310,60 +318,82 @@ Each stage must leave at least the setup slack below at the slow corner, with OC
      - 0 ps by the synthesis estimate
    * - placement
      - ideal clocks, placement estimates
-     - +15 ps
+     - +25 ps
    * - clock tree
      - propagated clocks, placement estimates
-     - -15 ps
+     - +10 ps
    * - global route
      - propagated clocks, global-route estimates
-     - -10 ps
-   * - detailed route
+     - -5 ps
+   * - detailed route and ECO
      - propagated clocks, the flow's extraction
      - -5 ps
    * - sign-off
      - sign-off's extraction
      - 0 ps
 
-A stage's margin is the least change of the worst setup slack from that stage to sign-off over both levels, negated and rounded to the nearest 5 ps.
-The changes come from the first runs that reached sign-off's timing at each level, r004 for the partition and r005 for the top.
+A stage's margin is the largest loss of worst setup slack from that stage to sign-off, over every recorded run that reached sign-off's timing at either level, rounded up to a multiple of 5 ps.
+A stage that leaves its margin then reaches sign-off with no setup miss in every run seen so far.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - partition WNS
-     - change to sign-off
-     - top WNS
-     - change to sign-off
-   * - placement
-     - 38.0 ps
-     - -16.5 ps
-     - 17.3 ps
-     - +21.5 ps
-   * - clock tree
-     - 6.7 ps
-     - +14.8 ps
-     - 7.6 ps
-     - +31.2 ps
-   * - global route
-     - 11.3 ps
-     - +10.2 ps
-     - 4.9 ps
-     - +33.9 ps
-   * - detailed route
-     - 16.0 ps
-     - +5.5 ps
-     - 27.3 ps
-     - +11.5 ps
-   * - sign-off
-     - 21.5 ps
-     -
-     - 38.8 ps
+   * - run
+     - placement
+     - clock tree
+     - global route
+     - detailed route
+     - sign-off
+   * - r004 partition
+     - 38.0 (+16.5)
+     - 6.7 (-14.8)
+     - 11.3 (-10.2)
+     - 16.0 (-5.5)
+     - 21.5
+   * - r005 top
+     - 17.3 (-21.5)
+     - 7.6 (-31.2)
+     - 4.9 (-33.9)
+     - 27.3 (-11.5)
+     - 38.8
+   * - r006 partition
+     - 37.6 (+22.1)
+     - 22.9 (+7.4)
+     - 6.6 (-8.9)
+     - 9.6 (-5.9)
+     - 15.5
+   * - r009 partition
+     - 37.2 (+17.9)
+     - 27.4 (+8.1)
+     - 9.1 (-10.2)
+     - 11.6 (-7.7)
+     - 19.3
+   * - r010 partition
+     - 29.2 (+10.9)
+     - 18.0 (-0.3)
+     - 10.1 (-8.2)
+     - 12.5 (-5.8)
+     - 18.3
+   * - r010 top
+     - 28.0 (-26.0)
+     - 28.7 (-25.3)
+     - 39.8 (-14.2)
+     - 46.0 (-8.0)
+     - 54.0
+   * - largest loss
+     - 22.1 (r006 partition)
+     - 8.1 (r009 partition)
+     - -8.2 (r010 partition)
+     - -5.5 (r004 partition)
      -
 
-Placement is the only stage with a positive margin, because the clock tree and its hold buffers come after it and cost the partition 31 ps that the later repairs won back only in part.
-Every later stage repairs again, so its slack rises towards sign-off and its margin is below 0.
-The margins rest on one run at each level, and you should derive them again from the next full pass.
+Worst setup slack of each stage in ps, with its loss to sign-off in brackets (a negative loss is a gain).
+
+The placement margin is the largest, because the clock tree and the hold buffers come after it, and the partition lost up to 22.1 ps from placement to sign-off (r006).
+The clock tree's margin is positive, because the partition lost up to 8.1 ps from the tree to sign-off (r009), even though the later stages repair again.
+The global route and detailed route margins are below zero, because every run gained at least 8.2 ps from global route to sign-off and at least 5.5 ps from detailed route to sign-off.
+The first gain comes from the global routes' length, which reads 8.7% more wire capacitance than extraction (Correlation note, section Global-route slack), and the second from sign-off's own extraction and timing of the final database, which read at least 5.5 ps better than the flow's on every run.
+The margins are derived again from each new run that reaches sign-off, and the run record says whether they changed.
 
 Checking a placed layout
 ------------------------

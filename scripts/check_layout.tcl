@@ -75,6 +75,27 @@ if {$level eq "spmv_part"} {
     }
 }
 
+# Channels: the gap between neighbours in a row, measured on the placed partitions, within the specification's 12 um
+if {$level eq "spmv_top"} {
+    set channel_limit 12.0
+    set rows {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set widest 0.0
+    set count 0
+    dict for {y spans} $rows {
+        set spans [lsort -integer -index 0 $spans]
+        foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+            set gap [microns [expr {[lindex $east 0] - [lindex $west 1]}]]
+            if {$gap > $widest} { set widest $gap }
+            incr count
+        }
+    }
+    result [expr {$count == 6 && $widest <= $channel_limit}] [format "%d channels between partitions, widest %.3f um, limit %.1f um" $count $widest $channel_limit]
+}
+
 # Keep-outs: no standard cell within the halo of a macro, nor in a channel
 set keepouts {}
 foreach inst $macros {

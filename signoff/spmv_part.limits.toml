@@ -12,6 +12,11 @@ top_layer = "M6"               # partitions route on M1 to M6
 [power]
 macro_mw.fakeregfile_128x64 = 3.0   # each SRAM taken at 3 mW, an estimate
 
+# outline at RTL freeze: routed area at 62% utilization, 72.144 x 116.64 um (1.62:1)
+[[goal]]
+figure = "die_area_um2"
+max = 8415
+
 # core clock, functional mode: 1.1 GHz at SS 0.63 V 100 C
 [[timing.clock]]
 name = ["clk"]

@@ -14,6 +14,13 @@ top_layer = "M7"               # the top routes signals on M1 to M7; M8 and M9 c
 figure = "bench_sustained_nz_per_cycle"
 min = 12.0
 
+# outline at RTL freeze: two rows of four partitions, channels of at most 12 um
+# (11.664 um on the 0.432 um column pitch), a 90.18 um spine and the west and
+# east zones: 399.6 x 324.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 129700
+
 # core clock, functional mode: 1.1 GHz at SS 0.63 V 100 C
 [[timing.clock]]
 name = ["clk"]
