@@ -24,12 +24,13 @@ estimate_parasitics -placement
 flow_read_constraints_on_tree
 flow_report_clock cts_tree
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners. Both keep the stage's setup margin, because hold buffers on the
+# stream inputs, whose minimum input delay is 0, otherwise took the top's setup slack to 4 ps (r012).
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $flow_margin(cts)
+repair_timing -hold -hold_margin $hold_margin -setup_margin $flow_margin(cts)
 detailed_placement
 check_placement
 
