@@ -30,7 +30,7 @@ cts: part-cts top-cts
 grt: part-grt top-grt
 route: part-route top-route
 gds: part-gds top-gds
-views: part-views
+views: part-views top-views
 pictures: part-picture top-picture
 check: check-part check-top
 
@@ -129,9 +129,9 @@ part-gds: $(PART)/final.gds
 
 # Partition views for the top: abstract LEF, and Liberty at each corner in a session of its own
 PART_VIEWS := $(PART)/views/spmv_part.lef $(PART)/views/spmv_part_ss.lib $(PART)/views/spmv_part_tt.lib $(PART)/views/spmv_part_ff.lib
-$(PART)/views.sha: $(PART)/route.odb $(FLOW_LIB) flow/spmv_part/views.tcl FORCE ; $(stamp)
+$(PART)/views.sha: $(PART)/route.odb $(FLOW_LIB) flow/lib/views.tcl flow/spmv_part/setup.tcl constraints/spmv_part/func.sdc FORCE ; $(stamp)
 $(PART)/views/spmv_part_%.lib: $(PART)/views.sha
-	$(call run,part-views-$*,$(PART)/logs/views_$*.log,$(PART_ENV) FLOW_CORNER=$* $(PNR) flow/spmv_part/views.tcl)
+	$(call run,part-views-$*,$(PART)/logs/views_$*.log,$(PART_ENV) FLOW_CORNER=$* $(PNR) flow/lib/views.tcl)
 $(PART)/views/spmv_part.lef: $(PART)/views/spmv_part_ss.lib
 	@test -f $@ || { echo "$@ is written with the slow view: remove $(PART)/views.sha and run make again"; exit 1; }
 part-views: $(PART_VIEWS)
@@ -233,7 +233,10 @@ part-equiv:
 top-equiv:
 	@$(call EQUIVALENCE,spmv_top,$(TOP),$(TOP_RTL),clk hclk,rst_n hresetn,16,spmv_part)
 
-# Hand-off views of the last layout run at each level; make gds views builds what they are taken from.
+# Views of the top, and constraints that stand alone
+include flow/handoff.mk
+
+# Hand-off views of the last layout run at each level; make gds views sdc builds what they are taken from.
 # The kit has one set of extraction rules, so a level's single SPEF holds for every corner.
 HANDOFF := build/handoff
 
@@ -242,8 +245,7 @@ define handoff_level
 @mkdir -p $(HANDOFF)/$(1)
 cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 cp $(2)/route.spef $(HANDOFF)/$(1)/$(1).spef
-cp constraints/$(1)/func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc
-cp constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc
+cp $(2)/sdc/$(1)_func.sdc $(2)/sdc/$(1)_shift.sdc $(HANDOFF)/$(1)/
 $(if $(3),cp $(3) $(HANDOFF)/$(1)/)
 tools/hooks/sim_netlist $(2)/route.odb $(HANDOFF)/$(1)/$(1).v > $(HANDOFF)/$(1)/netlist.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/netlist.log; exit 1; }
 @rm $(HANDOFF)/$(1)/netlist.log
@@ -252,16 +254,16 @@ tools/hooks/sim_netlist $(2)/route.odb $(HANDOFF)/$(1)/$(1).v > $(HANDOFF)/$(1)/
   echo "layout database $(2)/route.odb, written $$(date -u -r $(abspath $(2))/route.odb '+%F %T') UTC"; \
   echo "RTL commit $$(git -C $(CURDIR) rev-parse --short HEAD)$$(git -C $(CURDIR) diff --quiet HEAD -- rtl || echo ', with local changes')"; \
   echo "SPEF: one extraction, valid at SS, TT and FF"; \
-  echo "SDC: func (clk 909 ps$(if $(filter spmv_top,$(1)),$(comma) hclk 2500 ps)), shift (10 ns); each sources the sign-off helper sdc.tcl"; \
+  echo "SDC: func (clk 909 ps$(if $(filter spmv_top,$(1)),$(comma) hclk 2500 ps)), shift (10 ns); resolved on the layout, port references by pin name, no helper needed"; \
   echo; sha256sum $$(ls | grep -v manifest.txt); } > manifest.txt
 @echo "handoff $(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
 endef
 comma := ,
 
-handoff:
+handoff: $(PART_VIEWS) $(TOP_VIEWS) $(PART_SDC) $(TOP_SDC)
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,spmv_part,$(PART),$(PART)/views/spmv_part.lef $(PART)/views/spmv_part_ss.lib $(PART)/views/spmv_part_tt.lib $(PART)/views/spmv_part_ff.lib)
-	$(call handoff_level,spmv_top,$(TOP),)
+	$(call handoff_level,spmv_top,$(TOP),$(TOP_VIEWS))
 	cp doc/correlation.rst $(HANDOFF)/correlation.rst
 
 clean-flow:

@@ -37,8 +37,12 @@ Running the flow
      - ``route.odb``, ``route.def`` and ``route.spef``, the final database after the ECO stage
    * - ``make part-gds``, ``make top-gds``
      - ``final.gds``
-   * - ``make part-views``
-     - the routed partition's abstract LEF and its Liberty at SS, TT and FF
+   * - ``make part-views``, ``make top-views``, ``make views``
+     - a routed level's abstract LEF and its Liberty at SS, TT and FF
+   * - ``make sdc``
+     - each level's constraints of each mode as the timer resolves them on the final layout, in ``build/flow/LEVEL/sdc/``
+   * - ``make handoff-checks``
+     - the resolved constraints read back without the sign-off helper, and each level's Liberty against its layout
    * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make grt``, ``make route``, ``make gds``
      - the stage at both levels
    * - ``make flow-ci``
@@ -281,9 +285,16 @@ Every one of those markers lay 2.0 um from an edge of the checker's tiles, none 
 ``flow/lib/gds.py`` merges the kit's cell layouts into the routed DEF in KLayout.
 The result banks have no layout and stay black boxes, and the top takes the partition's own GDS in each of its eight places.
 
-``make part-views`` writes the routed partition's abstract LEF, and its Liberty at SS, TT and FF, each corner in a session of its own.
+``make views`` writes each routed level's abstract LEF, and its Liberty at SS, TT and FF, each corner in a session of its own (``flow/lib/views.tcl``); the top's views load the partition's of the same corner.
 With several corners in one session the fast view would take the slow clock-to-output.
 Each view is timed from a copy of the constraints without ``set_driving_cell``, which the model would otherwise count into every arc.
+
+The mode constraints count port delays from the mean clock arrival through the sign-off helper (``at_mean_arrival``), which a chip team does not have.
+``make sdc`` (``scripts/resolve_sdc.tcl``) reads each level's final database with its SPEF at both corners, applies the mode's constraints on the built tree, and writes them with ``write_sdc``, so that each port delay names its reference register's clock pin.
+``make check-sdc`` reads every written file back in a session without the helper and compares the worst setup and hold slack of every port, at SS and at FF, with the original, and fails on any difference.
+``make check-models`` times each level's ports on the layout and through its Liberty in a wrapper, at each corner with every port budget at 0, and fails where the two differ by more than 2 ps.
+The Liberty's clock-to-output arcs carry no OCV derate, so the chip's timer must apply the 5% cell derate to the block as the constraints do.
+The written files come from a session with both corners loaded, in which the helper can pick another reference register than in sign-off's one-corner sessions, so a port's slack there can differ from sign-off's by up to about 16 ps at the top.
 
 Flow CI
 -------

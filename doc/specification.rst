@@ -237,7 +237,9 @@ The die is about 457 by 366 um, and the channels hold no logic.
 
 At RTL freeze the outlines were derived again from the routed layouts, as the flow page shows.
 The partition is 72.144 by 116.64 um (8,415 um2), from its routed area of 5,047 um2 at 62% utilization, and routes at 61.3% (run r009).
-The top's die is 400.896 by 324.54 um (130,107 um2), from the partitions, three channels of 12.096 um, a spine of 90.18 um, a west zone of 45.792 um and an east zone of 30.24 um (run r009).
+The top's die is 399.6 by 324.54 um (129,686 um2), from the partitions, three channels of 11.664 um, a spine of 90.18 um, a west zone of 45.792 um and an east zone of 30.24 um (run r012).
+The channels are the widest that the 0.432 um column pitch allows within the 12 um limit for plain channels.
+Up to run r011 they were 12.096 um, over that limit, in a die of 400.896 by 324.54 um.
 
 Routing and power
 -----------------
