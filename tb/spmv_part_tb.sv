@@ -441,6 +441,18 @@ module spmv_part_tb;
     end
   endtask
 
+  // One lane a cycle on one row keeps the queue from pairing its reads, so the first multiplier
+  // fills every window entry in turn while the earlier updates wait for the loop.
+  task automatic test_one_row_single(input int row, input int updates);
+    where = $sformatf("row %0d one lane a cycle", row);
+    $display("[%t] row %0d: %0d updates one lane a cycle", $realtime, row, updates);
+    send_one(row, 64'd16777216, 1);
+    for (int u = 0; u < updates; u++) begin
+      send_one(row, (draw(2) == 0) ? longint'(1 + draw(3)) : -longint'(1 + draw(3)), longint'(1 + 2 * draw(2)));
+    end
+    end_job($sformatf("row %0d one lane a cycle", row));
+  endtask
+
   // rows l and l^1 of one word, and l and l+8 of one bank, at each spacing
   task automatic test_neighbours();
     int base;
@@ -582,6 +594,9 @@ module spmv_part_tb;
     drain_all("one row", 2);
     test_one_row(row ^ (ROWS - 1), 95);
     drain_all("inverted row", 0);
+    test_one_row_single(row, 23);
+    test_one_row_single(row ^ (ROWS - 1), 23);
+    drain_all("one lane a cycle", 0);
 
     // shared words and banks
     test_neighbours();

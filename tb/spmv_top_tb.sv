@@ -8,7 +8,7 @@ module spmv_top_tb;
   import spmv_tb_pkg::*;
 
   // table sizes, with room at the end for the bench's own probe job
-  localparam int NZ_DEPTH = 8192;
+  localparam int NZ_DEPTH = 16384;
   localparam int VEC_DEPTH = 32768;
   localparam int DR_DEPTH = 4096;
   localparam int MAX_JOBS = 64;
@@ -182,6 +182,7 @@ module spmv_top_tb;
   int job_dr_beats [MAX_JOBS + 1];
   logic [3:0] job_error [MAX_JOBS + 1];
   logic [31:0] job_dropped [MAX_JOBS + 1];
+  real job_min_rate [MAX_JOBS + 1];
   int job_lanes [MAX_JOBS + 1];
   logic [255:0] jobs_file [MAX_JOBS + 1];
 
@@ -195,6 +196,8 @@ module spmv_top_tb;
   int current_job = 0;
 
   // clocks
+  bit clk_stopped = 0;
+
   initial begin
     int total_ps;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
@@ -203,6 +206,10 @@ module spmv_top_tb;
     total_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
     forever begin
       #((total_ps - total_ps / 2) / 1000.0);
+      if (clk_stopped) begin
+        wait (!clk_stopped);
+        #((total_ps - total_ps / 2) / 1000.0);
+      end
       clk = 1'b1;
       #((total_ps / 2) / 1000.0);
       clk = 1'b0;
@@ -311,6 +318,7 @@ module spmv_top_tb;
     job_vec_first[job] = built_vec;
     job_vec_beats[job] = beats;
     job_dr_first[job] = built_dr;
+    job_min_rate[job] = 0.0;
     for (int k = 0; k < beats; k++) begin
       for (int e = 0; e < 8; e++) begin
         vector[32*e +: 32] = built_x[8 * k + e];
@@ -408,8 +416,13 @@ module spmv_top_tb;
     end_built_job();
   endfunction
 
+  // beats and rate floor of the second crowding job
+  localparam int COVERED_BEATS = 9000;
+  localparam real COVERED_MIN_RATE = 6.0;
+
   // partitions run out of credits one after the other, then pairs of beats in which a newer
-  // lane sits in the slot of an older lane that is still waiting
+  // lane sits in the slot of an older lane that is still waiting, then a job of beats crowded
+  // onto a few partitions that must keep its rate
   function automatic void build_crowding();
     int waiting;
     int target;
@@ -466,6 +479,42 @@ module spmv_top_tb;
       push_beat(n == pairs - 1);
     end
     end_built_job();
+
+    // Each beat gives most of its lanes to two to four partitions, so that an older beat still
+    // has lanes to send where the newer beat puts lanes of other partitions, at every position.
+    begin_built_job(1024, 8);
+    for (int n = 0; n < COVERED_BEATS; n++) begin
+      int position [16];
+      int first;
+      int heavy;
+      int used;
+      int count;
+      for (int i = 0; i < 16; i++) begin
+        position[i] = i;
+      end
+      for (int i = 15; i > 0; i--) begin
+        int other_position;
+        int swap;
+        other_position = draw(i + 1);
+        swap = position[i];
+        position[i] = position[other_position];
+        position[other_position] = swap;
+      end
+      first = draw(8);
+      heavy = 2 + draw(3);
+      used = 0;
+      for (int h = 0; h < heavy && used < 16; h++) begin
+        count = (h == heavy - 1) ? 16 - used : 3 + draw(4);
+        for (int c = 0; c < count && used < 16; c++) begin
+          put_lane(position[used], 8 * draw(128) + (first + h) % 8, (8 * n) / COVERED_BEATS,
+                   single_of_integer(longint'(draw(15)) - 7));
+          used++;
+        end
+      end
+      push_beat(n == COVERED_BEATS - 1);
+    end
+    end_built_job();
+    job_min_rate[jobs_in_case - 1] = COVERED_MIN_RATE;
   endfunction
 
   task automatic load_case(input string name);
@@ -525,6 +574,7 @@ module spmv_top_tb;
       job_vec_beats[j] = int'(jobs_file[j + 1][127:96]);
       job_dr_beats[j] = int'(jobs_file[j + 1][159:128]);
       job_error[j] = jobs_file[j + 1][163:160];
+      job_min_rate[j] = 0.0;
       job_dropped[j] = jobs_file[j + 1][223:192];
       job_lanes[j] = int'(jobs_file[j + 1][255:224]);
       job_nz_first[j] = nz_sum;
@@ -617,6 +667,7 @@ module spmv_top_tb;
     job_dr_first[PROBE_JOB] = PROBE_DR;
     job_dr_beats[PROBE_JOB] = beats;
     job_error[PROBE_JOB] = error_bits;
+    job_min_rate[PROBE_JOB] = 0.0;
     job_dropped[PROBE_JOB] = 32'(dropped);
     job_lanes[PROBE_JOB] = lane;
   endtask
@@ -681,6 +732,7 @@ module spmv_top_tb;
   // wait for the last drain beat, then check the status registers
   task automatic finish_job(input int job);
     string name;
+    real rate;
     name = job_label(job);
     while (!u_sink.complete() && !job_aborted) begin
       @(posedge clk);
@@ -699,6 +751,15 @@ module spmv_top_tb;
     end
     jobs_expected++;
     jobs_run++;
+
+    // rate from the first to the last nonzero beat, where the case sets a floor
+    if (job_min_rate[job] > 0.0) begin
+      rate = real'(u_mon.job_lanes) / real'(u_mon.job_last_nz_cycle - u_mon.job_first_cycle + 1);
+      $display("[%t] %s: %0.2f nonzeros a cycle", $realtime, name, rate);
+      if (rate < job_min_rate[job]) begin
+        fail($sformatf("%s: %0.2f nonzeros a cycle, below %0.1f", name, rate, job_min_rate[job]));
+      end
+    end
     check_status(job_error[job], job_dropped[job], name);
     $display("[%t] %s: done in %0d cycles, %0d drain beats compared", $realtime, name,
              job_end_cycle - job_start_cycle, job_dr_beats[job]);
@@ -1358,6 +1419,35 @@ module spmv_top_tb;
         default: u_ahb.push(1'b1, HTRANS_NONSEQ, 1'b1, 3'd2, ADDR_N_COLS, N_COLS_RESET, 1'b0, 1'b0, 32'h0, -1, 0);
       endcase
       u_ahb.execute(1);
+      check_fabric_reset_values(error_kept, dropped_kept, where);
+      run_reset_probe();
+    end
+
+    // The interface lets clk stop while hresetn is asserted. Stop it in each cycle of a write's
+    // wait, so that the core still holds the write's request when it sees the reset.
+    for (int i = 1; i <= waits; i++) begin
+      where = $sformatf("hresetn with clk stopped in cycle %0d of a configuration write", i);
+      error_kept = job_error[PROBE_JOB];
+      dropped_kept = job_dropped[PROBE_JOB];
+      fork
+        u_ahb.write(ADDR_N_ROWS, 32'h0000_0FFE);
+        begin
+          after_hclk();
+          repeat (i) @(posedge hclk);
+          clk_stopped = 1;
+          wait (clk == 1'b0);
+          $display("[%t] clk stopped", $realtime);
+          assert_fabric_reset();
+          asserted_at = $realtime;
+        end
+      join
+      release_fabric_reset(asserted_at, FABRIC_RESET_CYCLES);
+
+      // restart clk once the port is out of reset
+      repeat (4) @(posedge hclk);
+      #(DRIVE_DELAY);
+      clk_stopped = 0;
+      $display("[%t] clk restarted", $realtime);
       check_fabric_reset_values(error_kept, dropped_kept, where);
       run_reset_probe();
     end
