@@ -252,21 +252,29 @@ After the tree, every step reads the constraints again with the tree built, so t
 The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone, and the difference between the flow's extraction and sign-off's.
 ``scan_en`` is left free in the flow, so it gets a buffer tree like any other net.
 
+In the table, the tree builder's figures are its own estimate at the clock-tree stage.
+The routed figures come from the route stage's clock report, which counts from the input of the driver that the constraints place at each clock pin and carries the 5% early and late derates.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure, slow corner
+   * - figure, slow corner (r012)
      - partition
      - top
    * - sinks
      - 4,623 registers and 4 banks
-     - 15,839 core-clock registers and 8 partitions, 158 fabric-clock registers
-   * - insertion delay
-     - 220 to 230 ps
-     - 240 to 472 ps on ``clk``, partitions' registers included; 136 to 144 ps on ``hclk``
+     - 15,831 core-clock registers and 8 partitions, 158 fabric-clock registers
+   * - insertion delay by the tree builder
+     - 209.2 to 216.0 ps
+     - 267.2 to 491.6 ps on ``clk``, the earliest at a partition's ``clk`` pin, and 203.3 to 206.1 ps on ``hclk``
    * - skew by the tree builder
-     - 10.3 ps
-     - 8.4 ps on ``hclk``
+     - 6.8 ps
+     - 2.9 ps on ``hclk``
+   * - insertion delay, routed
+     - 176.6 to 251.0 ps, the latest at a bank's ``rclk``
+     - 234.4 to 508.6 ps on ``clk``, the earliest at a partition's ``clk`` pin, and 184.5 to 214.1 ps on ``hclk``
+
+The top's tree builder reports a skew of 224.4 ps on ``clk``, because it counts the partitions' pins, which it clocks early by their own insertion delay.
 
 Routing and GDS
 ---------------

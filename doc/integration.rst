@@ -7,10 +7,9 @@ An engine takes the matrix and the vector on its west edge, returns the results 
 It routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
 Measured figures in these notes name the run that made them.
-Most come from run r010, whose three channels between partitions were 12.096 um wide, in a die 400.896 um wide.
-The current outline narrows the channels to 11.664 um (27 site columns of 0.432 um), within the specification's 12 um.
-This moves the partition columns and the pins on the south edge west by up to 1.3 um and leaves the height unchanged.
-Positions in these notes are those of the current outline.
+Most come from run r012, the layout of the current outline, whose three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
+The power, the static IR drop and the timing results of sign-off have not yet been measured on r012 and are given from run r010.
+In r010 the channels were 12.096 um wide, in a die 400.896 um wide of the same height, so the partition columns and the pins on the south edge lay up to 1.3 um further east.
 
 Outline
 -------
@@ -116,7 +115,7 @@ Clocks
 The engine's tree, built from LVT buffers (``BUFx4`` to ``BUFx12``), brings it to the top's registers and to the ``clk`` pin of every partition, and each partition has a tree of its own behind that pin.
 ``hclk`` serves only the AHB-Lite port and its side of the configuration crossing, with a small tree under the west zone.
 
-The insertion delay from each clock pin of the engine on the routed layout of r010 is as follows, in ps:
+The insertion delay from each clock pin of the engine on the routed layout of r012 is as follows, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -130,45 +129,51 @@ The insertion delay from each clock pin of the engine on the routed layout of r0
      - registers on port paths
    * - ``clk``
      - SS
-     - 206.2 (a partition's ``clk`` pin)
-     - 520.7
-     - 470.5
-     - 456.9 to 487.1
+     - 234.4 (a partition's ``clk`` pin)
+     - 508.6
+     - 461.8
+     - 448.5 to 475.3
    * - ``clk``
      - FF
-     - 113.6 (a partition's ``clk`` pin)
-     - 301.6
-     - 266.2
-     - 257.6 to 277.6
+     - 134.7 (a partition's ``clk`` pin)
+     - 294.2
+     - 268.0
+     - 259.5 to 275.7
    * - ``hclk``
      - SS
-     - 111.1
-     - 134.8
-     - 124.2
-     - 120.9 to 126.1
+     - 184.5
+     - 214.1
+     - 200.0
+     - 197.7 to 201.0
    * - ``hclk``
      - FF
-     - 63.9
-     - 78.2
-     - 69.8
-     - 67.6 to 71.6
+     - 107.6
+     - 126.3
+     - 116.0
+     - 114.7 to 118.4
 
+Every figure in the table counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints place at each clock pin, as at every input.
 The earliest and latest sinks come from the route stage's clock report and carry the 5% early and late derates.
 The mean and the port registers take each register midway between its early and late arrival, as the port budgets do, and were measured on the routed layout and its extracted parasitics.
-Behind its ``clk`` pin, each partition adds 216.9 to 293.3 ps at SS and 122.3 to 163.0 ps at FF to its registers and SRAMs, with a mean of 243.8 ps and 131.7 ps at its registers (r010).
+Behind its ``clk`` pin, each partition adds 176.6 to 251.0 ps at SS and 100.6 to 143.8 ps at FF to its registers and SRAMs, with a mean of 198.6 ps and 114.4 ps at its registers (r012).
 The engine's tree balances each partition's pin against that delay.
-The pins receive the clock at 218.7 to 225.1 ps at SS and 118.7 to 130.0 ps at FF, so the partitions' registers lie at a mean of 462.5 to 468.9 ps at SS and 250.4 to 261.7 ps at FF, close to the top's mean (r010).
+The pins receive the clock at 248.9 to 259.1 ps at SS and 143.0 to 150.0 ps at FF, so the partitions' registers lie at a mean of 447.5 to 457.7 ps at SS and 257.4 to 264.4 ps at FF, 4 to 14 ps ahead of the top's mean at SS and 4 to 11 ps ahead of it at FF (r012).
 
 Balancing four engines
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Treat each engine's ``clk`` pin as a sink whose insertion delay is the mean at the top's registers, 470.5 ps at SS and 266.2 ps at FF (r010).
+Treat each engine's ``clk`` pin as a sink whose insertion delay is the mean at the top's registers, counted from the pin.
+For an ideal edge at the pin it is 424.8 ps at SS and 255.6 ps at FF (r012), and an edge with a transition time of 20 ps adds about 5 ps at SS.
+The means in the table above are larger, by 37.0 ps at SS and 12.4 ps at FF, because they also count the driver that the constraints place at the pin.
 Bring ``clk`` to the pins of the four engines at the same time, and clock the registers that drive and receive an engine's streams at that pin's arrival plus the mean.
 Check the balance at both corners, because setup at SS uses the maximum budgets below and hold at FF uses the minimum of zero.
 A chip tree of the same LVT buffers tracks the engine's tree best from SS to FF.
-The engine's Liberty views carry this delay as the clock-tree path of the ``clk`` pin, so a tree builder that reads them can balance the pin for you.
+The engine's Liberty views do not carry the mean.
+For an ideal edge and without OCV derate, the clock-tree path of their ``clk`` pin gives the earliest register of either level as its minimum and the latest register of the top as its maximum.
+For a rising edge these are 373.6 and 447.1 ps at SS and 227.4 and 267.9 ps at FF (r012).
+A tree builder that balances the pin from these arcs alone will therefore not aim at the mean, so you must give it the pin's insertion delay yourself.
 The engines exchange no signals, so skew between them matters only where they share a source.
-Balance the AHB-Lite master against the ``hclk`` pins in the same way, with 124.2 ps at SS and 69.8 ps at FF (r010).
+Balance the AHB-Lite master against the ``hclk`` pins in the same way, with 183.5 ps at SS and 109.3 ps at FF from the pin for an ideal edge (r012).
 
 Port budgets
 ------------
@@ -267,7 +272,7 @@ You must hold it at 0 in functional operation.
    * - chains
      - ports
      - clock
-     - flops in a chain (r010)
+     - flops in a chain (r012)
    * - four in each partition ``u_part<p>``, chain c
      - ``scan_in[4p+c]``, ``scan_out[4p+c]``
      - ``clk``
@@ -319,8 +324,7 @@ The feed points are on every other strap of each rail, every 43.2 um along it:
      - 63
 
 Sign-off feeds the engine at exactly these points, so your bumps or chip grid must reach every one of them.
-The flow writes the list to ``build/flow/spmv_top/power_sources.toml``.
-The positions follow from the west and south edges of the core, which the current outline keeps, so they are those of r010.
+The flow writes the list to ``build/flow/spmv_top/power_sources.toml``, and the points above are those of r012.
 
 Below M9, M8 straps at 5.4 um lie over the M6 supply straps of both rows of partitions, and M7 straps of 0.544 um every 10.8 um join the M6 and M8 straps where they cross.
 Each partition has its supply pins on M6, straps of 0.288 um across its core that start 0.666 um above its outline and alternate between VSS and VDD every 2.7 um (21 VDD and 22 VSS shapes).
