@@ -1,14 +1,14 @@
 Correlation note
 ================
 
-On the final layouts of Bhilai-SpMV (run r010), the flow's layer resistance and capacitance agree with sign-off's extraction within 1.8%, and every stage of both levels meets its written setup margin.
-Post-global-route slack misses its 30 ps target on 2 of the partition's 518 worst endpoints.
+On the final layouts of Bhilai-SpMV (run r012), the flow's layer resistance and capacitance agree with sign-off's extraction within 2.8%, and every stage of both levels meets its written setup margin.
+Post-global-route slack misses its 30 ps target on 3 of the partition's 557 worst endpoints, after three attempts.
 The methods are described in Own checks (section Parasitic correlation) and in Implementation flow (section Stage margins).
 
 Layer resistance and capacitance
 --------------------------------
 
-``make check-rc`` measured these on the routed partition of r010, R in ohm per um and C in fF per um:
+``make check-rc`` measured these on the routed partition of r012, R in ohm per um and C in fF per um:
 
 .. list-table::
    :header-rows: 1
@@ -22,47 +22,47 @@ Layer resistance and capacitance
      - C extracted
      - ratio
    * - M2
-     - 25,277
+     - 25,912
      - 29.71
-     - 29.78
+     - 29.77
      - 0.998
      - 0.1856
-     - 0.1856
-     - 1.000
+     - 0.1866
+     - 0.995
    * - M3
-     - 46,510
+     - 46,436
      - 31.29
      - 31.31
      - 0.999
      - 0.1536
-     - 0.1526
-     - 1.007
+     - 0.1528
+     - 1.005
    * - M4
-     - 33,629
+     - 34,065
      - 18.04
      - 18.03
-     - 1.001
+     - 1.000
      - 0.1735
-     - 0.1727
-     - 1.005
+     - 0.1731
+     - 1.002
    * - M5
-     - 23,460
+     - 23,939
      - 18.99
      - 18.99
      - 1.000
      - 0.1626
-     - 0.1655
-     - 0.982
+     - 0.1672
+     - 0.972
    * - M6
-     - 16,921
+     - 17,152
      - 11.88
      - 11.88
      - 1.000
      - 0.1705
-     - 0.1701
-     - 1.002
+     - 0.1674
+     - 1.018
 
-The capacitance estimates are the measurement on r009, so the table also shows how far one layout's capacitance moves in the next (at most 1.8%, on M5).
+The capacitance estimates are the measurement on r009, so the table also shows how far one layout's capacitance moves in a later one (at most 2.8%, on M5).
 
 Global-route slack
 ------------------
@@ -75,21 +75,20 @@ Global-route slack
    * - figure
      - value
    * - endpoints compared
-     - 518 (the 500 worst of each stage)
+     - 557 (the 500 worst of each stage)
    * - worst slack, global route and extracted
-     - 10.1 ps and 18.1 ps
+     - 10.8 ps and 19.0 ps
    * - mean difference, global route less extracted
-     - -10.7 ps
+     - -9.4 ps
    * - mean absolute difference
-     - 11.0 ps
+     - 10.4 ps
    * - largest difference
-     - -55.7 ps (``u_inq.read_value[16]$_DFFE_PP_/D``)
+     - -44.5 ps (``u_inq.read_x[48]$_DFFE_PP_/D``)
    * - share within 30 ps
-     - 99.6% (2 endpoints outside)
+     - 99.5% (3 endpoints outside)
 
-The global-route estimate is pessimistic on every net of the largest path, by 19 to 42% in wire capacitance.
-Ten cells deep, that adds up to 55.7 ps.
-Written out as SPEF and compared net by net with the extraction, the global routes of the whole partition read 8.7% more wire capacitance in total, and the excess falls with the size of the net:
+On r010 the largest difference was -55.7 ps (``u_inq.read_value[16]``), with the global-route estimate pessimistic on every net of that ten-cell path by 19 to 42% in wire capacitance.
+Written out as SPEF and compared net by net with the extraction, the global routes of the whole r010 partition read 8.7% more wire capacitance in total, and the excess falls with the size of the net:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +110,7 @@ Written out as SPEF and compared net by net with the extraction, the global rout
      - 1.01
 
 Since the layers' R and C per um agree within 1.8%, the excess is length, and it is largest on the shortest nets, where the global routes' way of reaching the pins within their 0.57 um routing cells counts for most.
-No layer value can take that out without moving the layer figures outside 5%, so the two endpoints outside 30 ps stand as a miss in ``signoff/pending``.
+No layer value can take that out without moving the layer figures outside 5%. The next section shows that length is not the cause on the endpoints that fail.
 
 Attempts on the global-route slack
 ----------------------------------
@@ -246,7 +245,7 @@ The miss stays listed in ``signoff/pending``, with the figures of the signed lay
 Stage margins
 -------------
 
-Each stage's worst setup slack at SS on the final layouts, against the margin that Implementation flow derives for it:
+Each stage's worst setup slack at SS on the final layouts (r012), against the margin that Implementation flow derives for it:
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +255,26 @@ Each stage's worst setup slack at SS on the final layouts, against the margin th
      - partition WNS
      - top WNS
    * - placement
-     - +15 ps
-     - 29.2 ps
-     - 28.0 ps
+     - +25 ps
+     - 55.4 ps
+     - 47.2 ps
    * - clock tree
-     - -15 ps
-     - 18.0 ps
-     - 28.7 ps
+     - +10 ps
+     - 22.3 ps
+     - 16.8 ps
    * - global route
-     - -10 ps
-     - 10.1 ps
-     - 39.8 ps
-   * - detailed route
      - -5 ps
-     - 12.5 ps
-     - 46.0 ps
+     - 10.8 ps
+     - 24.5 ps
+   * - detailed route and ECO
+     - -5 ps
+     - 11.5 ps
+     - 33.3 ps
    * - sign-off
      - 0 ps
-     - 18.3 ps
-     - 54.0 ps
+     - 19.9 ps
+     - 43.0 ps
 
-Hold slack at FF was 9.9 ps or more at every stage after the clock tree, at both levels, and at sign-off 9.9 ps in the partition and 10.0 ps at the top.
-The stage figures come from the stage reports of the flow (``setup margin ... met by``), and the sign-off figures from the whole sign-off run of each level.
+Hold slack at FF was 8.6 ps or more at every stage after the clock tree, at both levels, and at sign-off 9.5 ps in the partition and 8.4 ps at the top.
+The stage figures come from the stage reports of the flow (``setup margin ... met by``), and the sign-off figures from the whole sign-off run of each level in ``make signoff``.
+With r012 added, the derivation keeps every margin but placement's, where the partition lost 35.5 ps to sign-off; the r012 record says why that figure is not taken as the new margin yet.

@@ -8,7 +8,6 @@ It routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
 Measured figures in these notes name the run that made them.
 Most come from run r012, the layout of the current outline, whose three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
-The power, the static IR drop and the timing results of sign-off have not yet been measured on r012 and are given from run r010.
 In r010 the channels were 12.096 um wide, in a die 400.896 um wide of the same height, so the partition columns and the pins on the south edge lay up to 1.3 um further east.
 
 Outline
@@ -345,23 +344,24 @@ The drop in your bumps, package and grid up to the feed points is outside these 
      - fed from
    * - top
      - 2.25%
-     - 0.68%
-     - 0.90%
+     - 3.16% at the partition centres, 1.14% elsewhere (miss)
+     - 3.89% at the partition centres, 1.85% elsewhere (miss)
      - the feed points above
    * - partition
      - 0.75%
-     - 0.42%
+     - 0.41%
      - 0.33%
      - its M6 pins
    * - sum
      - 3%
-     - 1.10%
-     - 1.23%
+     - 3.57%
+     - 4.22%
      -
 
 The sum is an upper bound, because the worst points of the two levels need not lie together.
-All IR figures are from the sign-off runs of r010 at the typical corner, on the workload of each level's testbench, and are estimates, since they rest on the SRAM power below.
-At the top, each partition draws the power of its own sign-off run, 42.9 mW (r010), and the top's own cells 32.9 mW (r010).
+All IR figures are from the sign-off runs of r012 at the typical corner, on the workload of each level's testbench, and are estimates, since they rest on the SRAM power below.
+At the top, each partition draws the power of its own sign-off run, 42.6 mW, and the engine draws 373.7 mW in all (r012).
+The top's analysis puts each partition's current on one node at its centre, and its misses are at those eight nodes only; the top's share is not met as measured, and stands open in the project's pending list.
 
 Result SRAMs
 ------------
@@ -389,17 +389,17 @@ Timing results
      - hold WNS
      - run
    * - engine sign-off, both modes at SS and FF, partitions by their timing views
-     - +54.0 ps
-     - +10.0 ps
-     - r010
+     - +43.0 ps
+     - +8.4 ps
+     - r012
    * - partition sign-off
-     - +18.3 ps (estimate)
-     - +9.9 ps (estimate)
-     - r010
+     - +19.9 ps (estimate)
+     - +9.5 ps (estimate)
+     - r012
    * - both levels timed flat, ``func`` mode
-     - +12.8 ps (SS)
-     - +9.9 ps (FF)
-     - r010
+     - +11.6 ps (SS)
+     - +8.6 ps (FF)
+     - r012
 
 The flat figures come from the project's own check, described in Own checks, section Flat timing.
 

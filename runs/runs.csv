@@ -48,3 +48,15 @@ r010,spmv_top,grt,39.8,0,10.8,0,,82919,runs/r010_measured_capacitance.rst
 r010,spmv_top,route,46.0,0,10.0,,0,82919,runs/r010_measured_capacitance.rst
 r010,spmv_top,signoff,54.0,0,10.0,,0,82919,runs/r010_measured_capacitance.rst
 r011,spmv_top,route,45.9,0,10.0,,0,82919,runs/r011_routing_check.rst
+r012,spmv_part,place,55.4,0,,,,4886,runs/r012_channels_eco.rst
+r012,spmv_part,cts,22.3,0,10.0,,,5010,runs/r012_channels_eco.rst
+r012,spmv_part,grt,10.8,0,10.0,0,,5030,runs/r012_channels_eco.rst
+r012,spmv_part,route,11.5,0,9.6,,0,5030,runs/r012_channels_eco.rst
+r012,spmv_top,place,47.2,0,,,,80650,runs/r012_channels_eco.rst
+r012,spmv_top,cts,16.8,0,10.0,,,81101,runs/r012_channels_eco.rst
+r012,spmv_top,grt,24.5,0,10.2,0,,82945,runs/r012_channels_eco.rst
+r012,spmv_top,route,33.3,0,8.6,,0,82945,runs/r012_channels_eco.rst
+r013,spmv_part,grt,13.1,0,9.8,0,,5030,runs/r013_short_net_estimate.rst
+r013,spmv_part,route,13.0,0,10.4,,0,5030,runs/r013_short_net_estimate.rst
+r012,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r012_channels_eco.rst
+r012,spmv_top,signoff,43.0,0,8.4,,0,82945,runs/r012_channels_eco.rst

@@ -1,32 +1,32 @@
 name,figure,value
-spmv_part,cell_area_um2,3849.35
+spmv_part,cell_area_um2,3857.96
 spmv_part,core_area_um2,8212.16
 spmv_part,die_area_um2,8414.88
 spmv_part,excepted_endpoints,0
 spmv_part,exceptions,2
-spmv_part,hold_slack_ns,0.00993
+spmv_part,hold_slack_ns,0.009519
 spmv_part,period_ns,0.909
-spmv_part,power_mw,42.853
-spmv_part,setup_slack_ns,0.018347
+spmv_part,power_mw,42.5744
+spmv_part,setup_slack_ns,0.019919
 spmv_part,synth_cells,19389
 spmv_part,timed_endpoints,20698
-spmv_part,wire_length_um,155189
+spmv_part,wire_length_um,156773
 spmv_top,bench_cycles,3023
 spmv_top,bench_idle_end_ns,3395
 spmv_top,bench_idle_start_ns,3031
 spmv_top,bench_load_end_ns,2081
 spmv_top,bench_load_start_ns,427
 spmv_top,bench_sustained_nz_per_cycle,13.5
-spmv_top,cell_area_um2,15375.9
-spmv_top,core_area_um2,129324
-spmv_top,die_area_um2,130107
+spmv_top,cell_area_um2,15406.9
+spmv_top,core_area_um2,128905
+spmv_top,die_area_um2,129686
 spmv_top,excepted_endpoints,584
 spmv_top,exceptions,12
-spmv_top,hold_slack_ns,0.009959
+spmv_top,hold_slack_ns,0.008438
 spmv_top,max_delays_ns,26.818
 spmv_top,period_ns,0.909
-spmv_top,power_mw,32.936
-spmv_top,setup_slack_ns,0.053973
-spmv_top,synth_cells,63856
+spmv_top,power_mw,373.722
+spmv_top,setup_slack_ns,0.043004
+spmv_top,synth_cells,63835
 spmv_top,timed_endpoints,72602
-spmv_top,wire_length_um,1.13927e+06
+spmv_top,wire_length_um,1.13005e+06

@@ -8,7 +8,7 @@ synth = "build/flow/spmv_top/synth/netlist.v"
 def = "build/flow/spmv_top/route.def"
 gds = "build/flow/spmv_top/final.gds"
 
-# Bump feed points, written by flow/spmv_top/pdn.tcl as build/flow/spmv_top/power_sources.toml
+# Bump feed points, as the top's floorplan step writes them to build/flow/spmv_top/power_sources.toml
 [power]
 sources.VDD = [["M9", 5.940, 21.600], ["M9", 5.940, 64.800], ["M9", 5.940, 108.000], ["M9", 5.940, 151.200], ["M9", 5.940, 194.400], ["M9", 5.940, 237.600], ["M9", 5.940, 280.800], ["M9", 49.140, 21.600], ["M9", 49.140, 64.800], ["M9", 49.140, 108.000], ["M9", 49.140, 151.200], ["M9", 49.140, 194.400], ["M9", 49.140, 237.600], ["M9", 49.140, 280.800], ["M9", 92.340, 21.600], ["M9", 92.340, 64.800], ["M9", 92.340, 108.000], ["M9", 92.340, 151.200], ["M9", 92.340, 194.400], ["M9", 92.340, 237.600], ["M9", 92.340, 280.800], ["M9", 135.540, 21.600], ["M9", 135.540, 64.800], ["M9", 135.540, 108.000], ["M9", 135.540, 151.200], ["M9", 135.540, 194.400], ["M9", 135.540, 237.600], ["M9", 135.540, 280.800], ["M9", 178.740, 21.600], ["M9", 178.740, 64.800], ["M9", 178.740, 108.000], ["M9", 178.740, 151.200], ["M9", 178.740, 194.400], ["M9", 178.740, 237.600], ["M9", 178.740, 280.800], ["M9", 221.940, 21.600], ["M9", 221.940, 64.800], ["M9", 221.940, 108.000], ["M9", 221.940, 151.200], ["M9", 221.940, 194.400], ["M9", 221.940, 237.600], ["M9", 221.940, 280.800], ["M9", 265.140, 21.600], ["M9", 265.140, 64.800], ["M9", 265.140, 108.000], ["M9", 265.140, 151.200], ["M9", 265.140, 194.400], ["M9", 265.140, 237.600], ["M9", 265.140, 280.800], ["M9", 308.340, 21.600], ["M9", 308.340, 64.800], ["M9", 308.340, 108.000], ["M9", 308.340, 151.200], ["M9", 308.340, 194.400], ["M9", 308.340, 237.600], ["M9", 308.340, 280.800], ["M9", 351.540, 21.600], ["M9", 351.540, 64.800], ["M9", 351.540, 108.000], ["M9", 351.540, 151.200], ["M9", 351.540, 194.400], ["M9", 351.540, 237.600], ["M9", 351.540, 280.800], ["M9", 394.740, 21.600], ["M9", 394.740, 64.800], ["M9", 394.740, 108.000], ["M9", 394.740, 151.200], ["M9", 394.740, 194.400], ["M9", 394.740, 237.600], ["M9", 394.740, 280.800]]
 sources.VSS = [["M9", 16.740, 21.600], ["M9", 16.740, 64.800], ["M9", 16.740, 108.000], ["M9", 16.740, 151.200], ["M9", 16.740, 194.400], ["M9", 16.740, 237.600], ["M9", 16.740, 280.800], ["M9", 59.940, 21.600], ["M9", 59.940, 64.800], ["M9", 59.940, 108.000], ["M9", 59.940, 151.200], ["M9", 59.940, 194.400], ["M9", 59.940, 237.600], ["M9", 59.940, 280.800], ["M9", 103.140, 21.600], ["M9", 103.140, 64.800], ["M9", 103.140, 108.000], ["M9", 103.140, 151.200], ["M9", 103.140, 194.400], ["M9", 103.140, 237.600], ["M9", 103.140, 280.800], ["M9", 146.340, 21.600], ["M9", 146.340, 64.800], ["M9", 146.340, 108.000], ["M9", 146.340, 151.200], ["M9", 146.340, 194.400], ["M9", 146.340, 237.600], ["M9", 146.340, 280.800], ["M9", 189.540, 21.600], ["M9", 189.540, 64.800], ["M9", 189.540, 108.000], ["M9", 189.540, 151.200], ["M9", 189.540, 194.400], ["M9", 189.540, 237.600], ["M9", 189.540, 280.800], ["M9", 232.740, 21.600], ["M9", 232.740, 64.800], ["M9", 232.740, 108.000], ["M9", 232.740, 151.200], ["M9", 232.740, 194.400], ["M9", 232.740, 237.600], ["M9", 232.740, 280.800], ["M9", 275.940, 21.600], ["M9", 275.940, 64.800], ["M9", 275.940, 108.000], ["M9", 275.940, 151.200], ["M9", 275.940, 194.400], ["M9", 275.940, 237.600], ["M9", 275.940, 280.800], ["M9", 319.140, 21.600], ["M9", 319.140, 64.800], ["M9", 319.140, 108.000], ["M9", 319.140, 151.200], ["M9", 319.140, 194.400], ["M9", 319.140, 237.600], ["M9", 319.140, 280.800], ["M9", 362.340, 21.600], ["M9", 362.340, 64.800], ["M9", 362.340, 108.000], ["M9", 362.340, 151.200], ["M9", 362.340, 194.400], ["M9", 362.340, 237.600], ["M9", 362.340, 280.800]]

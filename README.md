@@ -7,49 +7,54 @@ Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in
 
 ![spmv_top placed: partitions in two rows of four around the spine](doc/images/spmv_top.png)
 
-**Status: not signed off in one run.** The partition gives SIGNOFF PASS. The top's whole run passed every check but `levels`, which had no partition run to read in the emptied build folder; after the partition's run, `levels` alone passes. A whole top run that follows the partition's, as `make signoff` does, has not been made. Post-global-route slack misses its 30 ps correlation target on 2 of 518 endpoints (see Status).
+**Status: not signed off.** One `make signoff` from a clean checkout of commit c2906f2 (run r012) gives SIGNOFF PASS at `spmv_part`. `spmv_top` passes 28 checks, `levels` among them, and fails one: static IR drop, 3.16% on VDD and 3.89% on VSS against its 2.25% share, now that each partition counts with its own run's power. Post-global-route slack misses its 30 ps correlation target on 3 endpoints. Both stand in `signoff/pending` (see Status).
 
 ## Targets and results
 
-Figures come from the layouts that this commit's flow builds (run r010, records in [runs/](runs/)), and the sign-off lines from whole `signoff run`s of those layouts (excerpts in [doc/signoff/](doc/signoff/)). The runs read layouts built from commit fdc3d2d; the later commits change no flow input but one comment, and the top's routed DEF rebuilt after it has the same checksum.
+Figures come from run r012: the layouts that commit c2906f2 builds, signed in one `make signoff` from a fresh clone with an empty build folder (record in [runs/r012_channels_eco.rst](runs/r012_channels_eco.rst), sign-off logs in [doc/signoff/](doc/signoff/)). Later commits change only documents, records and `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +18.3 ps, hold +9.9 ps (FF) | partition sign-off, r010 |
-| | | top: setup +54.0 ps, hold +10.0 ps, both modes and corners, on the partition's Liberty | top sign-off, r010 |
-| | | flat across both levels: setup +12.8 ps, hold +9.9 ps at FF | `make check-flat-timing`, r010 |
-| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r010 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +19.9 ps, hold +9.5 ps | partition sign-off, r012 |
+| | | top: setup +43.0 ps, hold +8.4 ps, both modes and corners, on the partition's Liberty | top sign-off, r012 |
+| | | flat across both levels: setup +11.6 ps, hold +8.6 ps at FF | `make check-flat-timing`, r012 |
+| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r012 |
 | sustained rate, random rows | at least 12 nonzeros a cycle | 13.50 | bench run `test=workload` |
-| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.2% routed | r010 |
-| top floorplan | two rows of four, channels at most 12 um | die 400.9 x 324.5 um, channels 12.096 um, spine 90.2 um | r010 |
-| SLVT share | at most 35% of instances | partition 9.0%, top 8.6% (routed) | `make check-slvt`, r010 |
-| idle standard-cell power | at most 15% of full load | 2.0% (3.25 of 160 mW, routed netlists with parasitics) | `make check-idle-power`, r010 |
-| static IR drop, partition share | 0.75% | 0.42% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r010 |
-| static IR drop, top share | 2.25% | 0.68% (VDD), 0.90% (VSS), from 70 and 63 bump points | top sign-off, r010 |
-| pre-route R and C against extraction, routed partition | within 5% per layer | within 1.8% on M2 to M6 | `make check-rc`, r010 |
-| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 516 of 518 within; largest -55.7 ps (miss) | `make check-rc`, r010 |
+| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.3% routed | partition sign-off, r012 |
+| top floorplan | two rows of four, channels at most 12 um | die 399.6 x 324.5 um, channels 11.664 um, spine 90.2 um | `make check`, r012 |
+| placed instances, flat | about 320,000 plus 32 SRAMs | 287,576 standard cells (308,488 with taps) plus 32 SRAMs; first synthesis 218,919 (8 x 19,393 + 63,775); planned 320,000, corrected to 352,000 with the top's 64,000 | route DEFs, r012; r000 |
+| SLVT share | at most 35% of instances | partition 7.6%, top 8.7% (routed) | `make check-slvt`, r012 |
+| idle standard-cell power | at most 15% of full load | 2.2% (routed netlists with parasitics) | `make check-idle-power`, r012 |
+| static IR drop, partition share | 0.75% | 0.41% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r012 |
+| static IR drop, top share | 2.25% | 3.16% (VDD), 3.89% (VSS) at the partition centres, 1.14% and 1.85% at every other node (miss) | top sign-off, r012 |
+| pre-route R and C against extraction, routed partition | within 5% per layer | within 2.8% on M2 to M6 | `make check-rc`, r012 |
+| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 554 of 557 within; largest -44.5 ps (miss) | `make check-rc`, r012 |
 | cells at first synthesis | 36,000 / 32,000 planned | partition 19,393; top's own logic 63,775 | r000 |
-| mutants caught | 85% of 30, 70% of 20 | met at both levels | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 80%, top 93.3% and 90% | sign-off mutants, r012 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage |
-| stage setup margins | placement +15, tree -15, global route -10, route -5, sign-off 0 ps | met at every stage of both levels | [doc/correlation.rst](doc/correlation.rst) |
+| stage setup margins | placement +25, tree +10, global and detailed route -5, sign-off 0 ps | met at every stage of both levels | [doc/flow.rst](doc/flow.rst), r012 |
 
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section), and both levels go from RTL to GDS with `make gds` in about twenty minutes.
+The RTL is frozen (see the specification's RTL freeze section), and both levels go from RTL to GDS with `make gds` in about ten minutes.
 
 Closed:
-- `spmv_part` signs off: a whole `signoff run` gives SIGNOFF PASS, with its figures recorded in `runs/signoff.csv`.
-- `spmv_top` passes 28 checks of its whole run on the r010 layout (bench, coverage, mutants, equivalence, crossings, timing in both modes at both corners, clocks, electrical, power, IR drop, placement, grid, routing, DRC and LVS among them), with its figures recorded in `runs/signoff.csv`. Its `levels` check failed in that run because the partition's own run was not yet in the build folder; run alone after it, `levels` passes.
-- Sign-off's routing check finds no violation on the top. The markers that OpenROAD's checker reports at one tile size all lie 2 um from its tile edges, and the check drops them (runs/r011).
-- The testbench passes on the RTL at both levels in Verilator through the sign-off command, and in the four-state simulator; the workload sustains 13.50 nonzeros a cycle.
-- Mutants and coverage meet their bars at both levels; CI runs the benches with coverage and mutants, the flow through detailed routing, equivalence of both routed netlists with the RTL, early sign-off, and the floorplan, scan and SLVT checks.
-- The project's own checks pass on the routed layouts: four-state reset, scan shift through all 40 chains, SLVT share, idle power and flat timing; the flow's layer R and C are within 1.8% of extraction.
-- Every finding of the design review has its test or run (doc/design_review.rst).
+- `spmv_part` signs off: its whole run in `make signoff` gives SIGNOFF PASS, with its figures in `runs/signoff.csv`.
+- `spmv_top` passes 28 checks of its whole run in the same `make signoff`, after the partition's (bench, coverage, mutants, equivalence, crossings, timing in both modes at both corners, clocks, electrical, power, placement, grid, routing, DRC, LVS and levels among them).
+- The top's channels are 11.664 um, within the 12 um limit, and the layout check fails on a wider one.
+- The flow is a small library: shared placement, global and detailed route and views in `flow/lib/`, and each level's setup, floorplan with power grid, clock and ECO files. The ECO stage repairs only what extraction shows, and said there was nothing to repair at either level in r012.
+- Stage margins derived from every signed run are met at every stage of both levels.
+- `make handoff` gives GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode constraints that stand alone, for both levels; the resolved constraints give the same port slacks without the sign-off helper, and each level's Liberty agrees with its layout within 2 ps.
+- CI passes in a clean clone with an empty home folder in about 25 minutes.
 
 Open:
-- One whole top run after the partition's run, to give SIGNOFF PASS in a single run (about three hours).
-- In `signoff/pending`: post-global-route slack on the routed partition differs from extracted slack by more than 30 ps on 2 of 518 endpoints (largest -55.7 ps). Net by net, the global routes read 8.7% more wire capacitance than extraction, a median 21% on the shortest nets, while the layers' R and C per um agree within 1.8%, so no layer value removes the excess without breaking the per-layer target (correlation note).
+- The top's IR drop (in `signoff/pending`): the analysis puts each partition's 42.57 mW on one node at its centre, and the misses are at those eight nodes only. An analysis with each partition's current spread over its supply pins, and then either a grid change or a row whose reason is the command's model, is the next step.
+- Post-global-route slack correlation (in `signoff/pending`), after three attempts: 3 of 557 endpoints, all on the input queue's read multiplexer, whose nets extract well below the layer mean capacitance per um (correlation note).
+- In the `make signoff` run, the flat-timing script's FF session ran out of memory beside other runs; run again alone on the same build it passes (run record).
+- The release bars (`signoff run --release`) have not been run.
+- Placement's margin: with r012 added its derivation would rise from +25 to +40 ps, because placement now repairs up to its margin and the tree stage gives part of that back; the rule for that stage is not settled (run record r012).
+- Nine mutants survive the benches; each reason is in the testbench page, section Mutants.
 
 The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
