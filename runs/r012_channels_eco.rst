@@ -218,3 +218,10 @@ With r012's signed runs added to the derivation, the clock tree, global route an
 Placement does not: the partition lost 35.5 ps from placement (55.4 ps) to sign-off (19.9 ps), which would raise its margin from +25 to +40 ps.
 That loss grew because placement's repair now aims for its margin, so the slack it leaves is partly given back by the tree stage's hold repair, and a margin raised the same way would grow again with it.
 The +25 ps margin in force was met at both levels; how placement's margin should be derived now that the stage repairs up to it is left open.
+
+Hand-off
+--------
+
+In the same clone and build, ``make handoff-checks handoff`` then wrote every view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the func and shift constraints resolved on the layout).
+The resolved constraints, read back without the sign-off helper, give the same slack at every port (948 port checks in the partition and 5,982 at the top, in each mode), and each level's Liberty agrees with its layout within 2 ps at SS, TT and FF (632 and 3,988 port checks).
+The top's Liberty and constraints were not yet compared with a chip-level session, and the release bars were not run.
