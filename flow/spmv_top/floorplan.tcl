@@ -132,11 +132,11 @@ add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# Feed points for the bumps: every other M9 strap of each rail, every 43.2 um along it
-set pitch 43.2
+# Feed points for the bumps: a point every 2 um along the M9 strap under each pad
 set channel [open [flow_dir]/power_sources.toml w]
 puts $channel "\[power\]"
-foreach net {VDD VSS} {
+set first_x {}
+foreach net {VDD VSS} shift {0 0.5} {
     set xs {}
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$wire getWires] {
@@ -144,14 +144,25 @@ foreach net {VDD VSS} {
             lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
         }
     }
+    set xs [lsort -real -unique $xs]
+    if {$first_x eq ""} { set first_x [lindex $xs 0] }
+
+    # VSS bumps sit half a pitch from VDD's in y, and on the VSS strap half an M9 pitch past half a pitch in x
     set points {}
-    foreach x [lmap {x -} [lsort -real -unique $xs] { set x }] {
-        for {set y [expr {$pitch / 2}]} {$y < [lindex $core_area 3]} {set y [expr {$y + $pitch}]} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    set bumps 0
+    set start [expr {$first_x + $shift * ($bump_pitch + $m9_pitch)}]
+    for {set target $start} {$target < [lindex $core_area 2]} {set target [expr {$target + $bump_pitch}]} {
+        set x [lsearch -inline -real -sorted -bisect $xs [expr {$target + 0.01}]]
+        if {$x eq "" || abs($x - $target) > 0.01} { error "no $net strap on M9 at $target um for a bump" }
+        for {set y [expr {(0.5 + $shift) * $bump_pitch}]} {$y + $bump_pad / 2 < [lindex $core_area 3]} {set y [expr {$y + $bump_pitch}]} {
+            for {set offset [expr {-$bump_pad / 2}]} {$offset <= $bump_pad / 2 + 0.001} {set offset [expr {$offset + 2.0}]} {
+                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+            }
+            incr bumps
         }
     }
     puts $channel "sources.$net = \[[join $points {, }]\]"
-    puts "grid: [llength $points] feed points on $net"
+    puts "grid: $bumps bumps, [llength $points] feed points on $net"
 }
 close $channel
 

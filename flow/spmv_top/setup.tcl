@@ -77,9 +77,14 @@ set pin_groups [list \
 set strap_pitch 5.4
 set m5_strap {0.12 0.675}
 set m6_strap {0.288}
-set m7_strap {0.544 10.8}
+# M7 every 5.4 um per net, so that a partition's M6 supply pin, 0.288 um wide, meets a via stack every 5.4 um
+set m7_strap {0.544 5.4}
 set m8_strap {1.6 10.8}
-set m9_strap {1.6 21.6}
+set m9_strap {1.6 10.8}
+
+# Bumps: 16 um pads at 43.2 um per net, VSS staggered half a pitch from VDD in both directions
+set bump_pitch 43.2
+set bump_pad 16.0
 
 # Scan: seven chains on the core clock and one on the fabric clock; the partitions keep their own
 set scan_chains {}
