@@ -147,7 +147,7 @@ Floorplans
      - rows cut 0.54 um around each partition, and no rows in the channels, which are also blocked
    * - grid
      - M1 and M2 rails, M5 and M6 straps at 5.4 um with VDD and VSS half a pitch apart, supply pins on M6
-     - the same in the zones and spine, M7 straps across the die every 10.8 um, and an M8 and M9 mesh over the die, whose M8 straps lie over the partitions' M6 pins in both rows
+     - the same in the zones and spine, M7 straps across the die every 5.4 um per net, and an M8 and M9 mesh over the die, whose M8 straps lie over the partitions' M6 pins in both rows
    * - utilization target at routing
      - 62%
      - 70% ceiling, of which the partitions take 52%
@@ -155,10 +155,19 @@ Floorplans
 The M6 straps of the partition start 0.666 um above its outline and repeat every 2.7 um, alternating VDD and VSS.
 With the spine at 90.18 um, a strap of the mirrored bottom row then lies at the same height, modulo 5.4 um, as one of the same net in the top row, so one set of M8 straps at 5.4 um lies over the M6 straps of every partition.
 The rule holds for any partition height, because only the spine and the strap offset enter it.
-M6 and M8 both run east to west, and M7 straps of 0.544 um, VDD and VSS every 10.8 um, join them where they cross.
+M6 and M8 both run east to west, and M7 straps of 0.544 um, VDD and VSS each every 5.4 um, join them where they cross.
 A stack along the whole overlap of an M6 and an M8 strap would leave M7 pads hundreds of um long, against the deck's 640 nm maximum width of M7 (222 markers of M7.W.2 in r008).
 The vias between M6 and M7 take V6 cuts at 0.34 by 0.08 um, and the vias between M8 and M9 cuts at 0.114 um, because pdngen's default arrays set the cuts closer than the deck allows.
-The top's feed points, every other M9 strap of each rail every 43.2 um, are written to ``build/flow/spmv_top/power_sources.toml`` and stand in the top's sign-off configuration as its power sources.
+
+A partition's M6 supply pins are 0.288 um wide, about 1.3 ohm per um.
+The IR analysis puts a partition's current into each of these pins at its middle, so the drop along the pin to the nearest M7 stack counts in full at the top.
+With M7 every 10.8 um per net that path was up to 5.4 um long, and the partition centres read 3.16% on VDD in r012 against 1.14% everywhere else.
+M7 every 5.4 um per net halves it, at the cost of 20% of M7's tracks, the top's highest signal layer.
+M9 straps of 1.6 um every 10.8 um per net spread each bump's current over more M8 straps (M9 has 0.25 ohm per um at that width).
+
+The top is fed from bumps with 16 um pads at 43.2 um per net, in a staggered array: VSS bumps sit half a pitch from VDD's in y, and on the VSS strap 27 um east of a VDD bump.
+A pad covers 16 um of the M9 strap under it, so sign-off takes each bump as nine feed points 2 um apart along that strap.
+The floorplan step writes them to ``build/flow/spmv_top/power_sources.toml``, and they stand in the top's sign-off configuration as its power sources.
 
 The upright banks stand 0.016 um off the 0.048 um M5 pitch.
 Their pins are 0.024 um wide at the bank's edge, and the bank's M4 supply rails start 0.048 um inside it.

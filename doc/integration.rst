@@ -302,8 +302,8 @@ Power
 
 The engine has one supply pair, VDD and VSS, and no supply pins at its edges.
 You feed it from above, on its M9 straps.
-The straps are 1.6 um wide and run north to south, VDD at x = 5.94 um plus multiples of 21.6 um and VSS at x = 16.74 um plus multiples of 21.6 um.
-The feed points are on every other strap of each rail, every 43.2 um along it:
+The straps are 1.6 um wide and run north to south, VDD at x = 3.24 um plus multiples of 10.8 um and VSS at x = 8.64 um plus multiples of 10.8 um.
+The engine expects bumps with 16 um pads at 43.2 um per net, in a staggered array, each pad over one strap of its own net:
 
 .. list-table::
    :header-rows: 1
@@ -312,20 +312,20 @@ The feed points are on every other strap of each rail, every 43.2 um along it:
    * - net
      - x (um)
      - y (um)
-     - points
+     - bumps
    * - VDD
-     - 5.94 + 43.2 i, for i from 0 to 9
+     - 3.24 + 43.2 i, for i from 0 to 9
      - 21.6 + 43.2 j, for j from 0 to 6
      - 70
    * - VSS
-     - 16.74 + 43.2 i, for i from 0 to 8
-     - 21.6 + 43.2 j, for j from 0 to 6
+     - 30.24 + 43.2 i, for i from 0 to 8
+     - 43.2 + 43.2 j, for j from 0 to 6
      - 63
 
-Sign-off feeds the engine at exactly these points, so your bumps or chip grid must reach every one of them.
-The flow writes the list to ``build/flow/spmv_top/power_sources.toml``, and the points above are those of r012.
+Sign-off takes each bump as nine feed points 2 um apart along the strap, over the 16 um that its pad covers, and the figures below hold only for a pad that joins the strap over that length.
+The flow writes the points to ``build/flow/spmv_top/power_sources.toml``.
 
-Below M9, M8 straps at 5.4 um lie over the M6 supply straps of both rows of partitions, and M7 straps of 0.544 um every 10.8 um join the M6 and M8 straps where they cross.
+Below M9, M8 straps at 5.4 um lie over the M6 supply straps of both rows of partitions, and M7 straps of 0.544 um, every 5.4 um per net, join the M6 and M8 straps where they cross.
 Each partition has its supply pins on M6, straps of 0.288 um across its core that start 0.666 um above its outline and alternate between VSS and VDD every 2.7 um (21 VDD and 22 VSS shapes).
 
 The limit on static IR drop is 3% of the supply on each rail for the engine as a whole.
@@ -346,7 +346,7 @@ The drop in your bumps, package and grid up to the feed points is outside these 
      - 2.25%
      - 3.16% at the partition centres, 1.14% elsewhere (miss)
      - 3.89% at the partition centres, 1.85% elsewhere (miss)
-     - the feed points above
+     - the bumps above
    * - partition
      - 0.75%
      - 0.41%
@@ -453,5 +453,5 @@ For each engine, you must provide the following:
 - the two resets at the lengths above, with ``hresetn`` released synchronously to ``hclk``
 - stream sources and a drain sink that meet the port budgets at SS and at FF
 - an AHB-Lite window of 4 KB and a bus that allows wait states
-- a supply connection at every feed point, within the part of the IR budget that is left to you, and no signal routes of your own on M8 and M9 over the engine
+- a bump with a 16 um pad at every place in the table of section Power, within the part of the IR budget that is left to you, and no signal routes of your own on M8 and M9 over the engine
 - ``scan_en`` held at 0 in functional operation, and the 40 chains connected to the chip's test controller

@@ -246,7 +246,7 @@ Routing and power
 
 Partitions route signals on M1 to M6 and the top on M1 to M7.
 The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
-The top has the same lower grid in its zones and spine, M7 straps every 10.8 um, and an M8 and M9 mesh over the die.
+The top has the same lower grid in its zones and spine, M7 straps every 5.4 um per net, and an M8 and M9 mesh over the die.
 The M7 straps join the M6 and M8 straps, which run the same way, and reach the partitions' M6 pins by vias.
 The top is fed from bumps, which sign-off is given as its power sources.
 The IR-drop limit of 3% per rail is shared as 2.25% for the top and 0.75% for the partition, because their drops add.
