@@ -1,6 +1,6 @@
 # Hand-off views of the top and constraints that stand alone
 
-.PHONY: top-views sdc part-sdc top-sdc check-sdc check-models handoff-checks
+.PHONY: top-views sdc part-sdc top-sdc check-sdc check-models handoff-checks clock-figures
 
 # Top views for the chip: abstract LEF, and Liberty at each corner in a session of its own, with the
 # partitions' views of the same corner
@@ -69,3 +69,13 @@ check-models: $(foreach corner,$(MODEL_CORNERS),$(PART)/model_check/spmv_part_$(
 	done; done; exit $$status
 
 handoff-checks: check-sdc check-models
+
+# Insertion delays of the top for the integration notes: each corner with the constraints' driving cell at
+# the clock pins and with an ideal edge there, one session each
+CLOCK_FIGURES := $(foreach corner,ss ff,$(foreach edge,0 1,$(TOP)/reports/clock_figures_$(corner)_$(edge).txt))
+$(TOP)/reports/clock_figures_%.txt: $(TOP)/route.odb $(PART_VIEWS) constraints/spmv_top/func.sdc scripts/clock_figures.tcl
+	$(call run,top-clock-figures-$*,$(TOP)/logs/clock_figures_$*.log,$(TOP_ENV) FLOW_CORNER=$(word 1,$(subst _, ,$*)) \
+	  CLOCK_IDEAL_EDGE=$(word 2,$(subst _, ,$*)) $(PNR) scripts/clock_figures.tcl)
+	@grep "^clock_figures: " $(TOP)/logs/clock_figures_$*.log > $@
+clock-figures: $(CLOCK_FIGURES)
+	@cat $^
