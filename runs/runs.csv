@@ -60,3 +60,9 @@ r013,spmv_part,grt,13.1,0,9.8,0,,5030,runs/r013_short_net_estimate.rst
 r013,spmv_part,route,13.0,0,10.4,,0,5030,runs/r013_short_net_estimate.rst
 r012,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r012_channels_eco.rst
 r012,spmv_top,signoff,43.0,0,8.4,,0,82945,runs/r012_channels_eco.rst
+r014,spmv_top,place,45.5,0,,,,80660,runs/r014_top_grid.rst
+r014,spmv_top,cts,33.6,0,10.0,,,81077,runs/r014_top_grid.rst
+r014,spmv_top,grt,29.8,0,10.1,0,,82985,runs/r014_top_grid.rst
+r014,spmv_top,route,32.8,0,7.3,,0,82985,runs/r014_top_grid.rst
+r014,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r014_top_grid.rst
+r014,spmv_top,signoff,43.4,0,9.4,,0,82985,runs/r014_top_grid.rst
