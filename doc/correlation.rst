@@ -1,7 +1,7 @@
 Correlation note
 ================
 
-On the final layouts of Bhilai-SpMV (run r012), the flow's layer resistance and capacitance agree with sign-off's extraction within 2.8%, and every stage of both levels meets its written setup margin.
+On the final layouts of Bhilai-SpMV (run r014, whose partition is r012's layout), the flow's layer resistance and capacitance agree with sign-off's extraction within 2.8%, and every stage of both levels meets its written setup margin.
 Post-global-route slack misses its 30 ps target on 3 of the partition's 557 worst endpoints, after three attempts.
 The methods are described in Own checks (section Parasitic correlation) and in Implementation flow (section Stage margins).
 
@@ -245,7 +245,7 @@ The miss stays listed in ``signoff/pending``, with the figures of the signed lay
 Stage margins
 -------------
 
-Each stage's worst setup slack at SS on the final layouts (r012), against the margin that Implementation flow derives for it:
+Each stage's worst setup slack at SS on the final layouts (partition r012, top r014), against the margin that Implementation flow derives for it:
 
 .. list-table::
    :header-rows: 1
@@ -257,24 +257,24 @@ Each stage's worst setup slack at SS on the final layouts (r012), against the ma
    * - placement
      - +25 ps
      - 55.4 ps
-     - 47.2 ps
+     - 45.5 ps
    * - clock tree
      - +10 ps
      - 22.3 ps
-     - 16.8 ps
+     - 33.6 ps
    * - global route
      - -5 ps
      - 10.8 ps
-     - 24.5 ps
+     - 29.8 ps
    * - detailed route and ECO
      - -5 ps
      - 11.5 ps
-     - 33.3 ps
+     - 32.8 ps
    * - sign-off
      - 0 ps
      - 19.9 ps
-     - 43.0 ps
+     - 43.4 ps
 
-Hold slack at FF was 8.6 ps or more at every stage after the clock tree, at both levels, and at sign-off 9.5 ps in the partition and 8.4 ps at the top.
+Hold slack at FF was 7.3 ps or more at every stage after the clock tree, at both levels, and at sign-off 9.5 ps in the partition and 9.4 ps at the top.
 The stage figures come from the stage reports of the flow (``setup margin ... met by``), and the sign-off figures from the whole sign-off run of each level in ``make signoff``.
-With r012 added, the derivation keeps every margin but placement's, where the partition lost 35.5 ps to sign-off; the r012 record says why that figure is not taken as the new margin yet.
+With r012 added, the derivation keeps every margin but placement's, where the partition lost 35.5 ps to sign-off; the r012 record says why that figure is not taken as the new margin yet. r014's top lost 2.1 ps from placement and gained at every later stage, so it changes no margin.

@@ -408,7 +408,25 @@ A stage that leaves its margin then reaches sign-off with no setup miss in every
      - 39.8 (-14.2)
      - 46.0 (-8.0)
      - 54.0
-   * - largest loss
+   * - r012 partition
+     - 55.4 (+35.5)
+     - 22.3 (+2.4)
+     - 10.8 (-9.1)
+     - 11.5 (-8.4)
+     - 19.9
+   * - r012 top
+     - 47.2 (+4.2)
+     - 16.8 (-26.2)
+     - 24.5 (-18.5)
+     - 33.3 (-9.7)
+     - 43.0
+   * - r014 top
+     - 45.5 (+2.1)
+     - 33.6 (-9.8)
+     - 29.8 (-13.6)
+     - 32.8 (-10.6)
+     - 43.4
+   * - largest loss, r004 to r010
      - 22.1 (r006 partition)
      - 8.1 (r009 partition)
      - -8.2 (r010 partition)
@@ -422,6 +440,8 @@ The clock tree's margin is positive, because the partition lost up to 8.1 ps fro
 The global route and detailed route margins are below zero, because every run gained at least 8.2 ps from global route to sign-off and at least 5.5 ps from detailed route to sign-off.
 The first gain comes from the global routes' length, which reads 8.7% more wire capacitance than extraction (Correlation note, section Global-route slack), and the second from sign-off's own extraction and timing of the final database, which read at least 5.5 ps better than the flow's on every run.
 The margins are derived again from each new run that reaches sign-off, and the run record says whether they changed.
+r012 and r014 keep every margin but placement's, whose derivation would rise to +40 ps on r012's partition, where placement repaired up to its own margin and ended at 55.4 ps, and the clock tree and hold buffers took back 35.5 ps.
+Raising the repair target changes both layouts, so +25 ps stands until the next layout change, and the rule for that stage is open.
 
 Checking a placed layout
 ------------------------

@@ -7,7 +7,7 @@ An engine takes the matrix and the vector on its west edge, returns the results 
 It routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
 Measured figures in these notes name the run that made them.
-Most come from run r012, the layout of the current outline, whose three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
+Most come from run r014, the signed layout of the current outline, whose three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
 In r010 the channels were 12.096 um wide, in a die 400.896 um wide of the same height, so the partition columns and the pins on the south edge lay up to 1.3 um further east.
 
 Outline
@@ -114,7 +114,7 @@ Clocks
 The engine's tree, built from LVT buffers (``BUFx4`` to ``BUFx12``), brings it to the top's registers and to the ``clk`` pin of every partition, and each partition has a tree of its own behind that pin.
 ``hclk`` serves only the AHB-Lite port and its side of the configuration crossing, with a small tree under the west zone.
 
-The insertion delay from each clock pin of the engine on the routed layout of r012 is as follows, in ps:
+The insertion delay from each clock pin of the engine on the routed layout of r014 is as follows, in ps (``make clock-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -128,51 +128,51 @@ The insertion delay from each clock pin of the engine on the routed layout of r0
      - registers on port paths
    * - ``clk``
      - SS
-     - 234.4 (a partition's ``clk`` pin)
-     - 508.6
-     - 461.8
-     - 448.5 to 475.3
+     - 195.2 (a partition's ``clk`` pin)
+     - 465.8
+     - 423.0
+     - 411.0 to 434.3
    * - ``clk``
      - FF
-     - 134.7 (a partition's ``clk`` pin)
-     - 294.2
-     - 268.0
-     - 259.5 to 275.7
+     - 116.1 (a partition's ``clk`` pin)
+     - 287.0
+     - 249.8
+     - 236.4 to 256.6
    * - ``hclk``
      - SS
-     - 184.5
-     - 214.1
-     - 200.0
-     - 197.7 to 201.0
+     - 125.6
+     - 148.7
+     - 138.1
+     - 136.4 to 139.3
    * - ``hclk``
      - FF
-     - 107.6
-     - 126.3
-     - 116.0
-     - 114.7 to 118.4
+     - 73.6
+     - 87.0
+     - 80.6
+     - 79.6 to 81.7
 
 Every figure in the table counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints place at each clock pin, as at every input.
-The earliest and latest sinks come from the route stage's clock report and carry the 5% early and late derates.
+The earliest and latest sinks carry the 5% early and late derates, and equal the route stage's clock report.
 The mean and the port registers take each register midway between its early and late arrival, as the port budgets do, and were measured on the routed layout and its extracted parasitics.
-Behind its ``clk`` pin, each partition adds 176.6 to 251.0 ps at SS and 100.6 to 143.8 ps at FF to its registers and SRAMs, with a mean of 198.6 ps and 114.4 ps at its registers (r012).
+Behind its ``clk`` pin, each partition adds 176.6 to 251.0 ps at SS and 100.6 to 143.8 ps at FF to its registers and SRAMs, with a mean of 198.6 ps and 114.4 ps at its registers (r012, whose partition layout r014 keeps).
 The engine's tree balances each partition's pin against that delay.
-The pins receive the clock at 248.9 to 259.1 ps at SS and 143.0 to 150.0 ps at FF, so the partitions' registers lie at a mean of 447.5 to 457.7 ps at SS and 257.4 to 264.4 ps at FF, 4 to 14 ps ahead of the top's mean at SS and 4 to 11 ps ahead of it at FF (r012).
+The pins receive the clock at 207.7 to 221.2 ps at SS and 123.6 to 131.8 ps at FF, so the partitions' registers lie at a mean of 406.3 to 419.8 ps at SS and 238.0 to 246.2 ps at FF, 3 to 17 ps ahead of the top's mean at SS and 4 to 12 ps ahead of it at FF (r014).
 
 Balancing four engines
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Treat each engine's ``clk`` pin as a sink whose insertion delay is the mean at the top's registers, counted from the pin.
-For an ideal edge at the pin it is 424.8 ps at SS and 255.6 ps at FF (r012), and an edge with a transition time of 20 ps adds about 5 ps at SS.
-The means in the table above are larger, by 37.0 ps at SS and 12.4 ps at FF, because they also count the driver that the constraints place at the pin.
+For an ideal edge at the pin it is 385.7 ps at SS and 237.2 ps at FF (r014), and an edge with a transition time of 20 ps adds about 5 ps at SS.
+The means in the table above are larger, by 37.3 ps at SS and 12.6 ps at FF, because they also count the driver that the constraints place at the pin.
 Bring ``clk`` to the pins of the four engines at the same time, and clock the registers that drive and receive an engine's streams at that pin's arrival plus the mean.
 Check the balance at both corners, because setup at SS uses the maximum budgets below and hold at FF uses the minimum of zero.
 A chip tree of the same LVT buffers tracks the engine's tree best from SS to FF.
 The engine's Liberty views do not carry the mean.
 For an ideal edge and without OCV derate, the clock-tree path of their ``clk`` pin gives the earliest register of either level as its minimum and the latest register of the top as its maximum.
-For a rising edge these are 373.6 and 447.1 ps at SS and 227.4 and 267.9 ps at FF (r012).
+For a rising edge these are 333.2 and 406.1 ps at SS and 209.2 and 260.8 ps at FF (r014).
 A tree builder that balances the pin from these arcs alone will therefore not aim at the mean, so you must give it the pin's insertion delay yourself.
 The engines exchange no signals, so skew between them matters only where they share a source.
-Balance the AHB-Lite master against the ``hclk`` pins in the same way, with 183.5 ps at SS and 109.3 ps at FF from the pin for an ideal edge (r012).
+Balance the AHB-Lite master against the ``hclk`` pins in the same way, with 122.6 ps at SS and 74.2 ps at FF from the pin for an ideal edge (r014).
 
 Port budgets
 ------------
@@ -271,7 +271,7 @@ You must hold it at 0 in functional operation.
    * - chains
      - ports
      - clock
-     - flops in a chain (r012)
+     - flops in a chain (r014)
    * - four in each partition ``u_part<p>``, chain c
      - ``scan_in[4p+c]``, ``scan_out[4p+c]``
      - ``clk``
@@ -344,8 +344,8 @@ The drop in your bumps, package and grid up to the feed points is outside these 
      - fed from
    * - top
      - 2.25%
-     - 3.16% at the partition centres, 1.14% elsewhere (miss)
-     - 3.89% at the partition centres, 1.85% elsewhere (miss)
+     - 1.81%
+     - 1.52%
      - the bumps above
    * - partition
      - 0.75%
@@ -354,14 +354,14 @@ The drop in your bumps, package and grid up to the feed points is outside these 
      - its M6 pins
    * - sum
      - 3%
-     - 3.57%
-     - 4.22%
+     - 2.22%
+     - 1.85%
      -
 
 The sum is an upper bound, because the worst points of the two levels need not lie together.
-All IR figures are from the sign-off runs of r012 at the typical corner, on the workload of each level's testbench, and are estimates, since they rest on the SRAM power below.
-At the top, each partition draws the power of its own sign-off run, 42.6 mW, and the engine draws 373.7 mW in all (r012).
-The top's analysis puts each partition's current on one node at its centre, and its misses are at those eight nodes only; the top's share is not met as measured, and stands open in the project's pending list.
+All IR figures are from the sign-off runs of r014 at the typical corner, on the workload of each level's testbench, and are estimates, since they rest on the SRAM power below.
+At the top, each partition draws the power of its own sign-off run, 42.6 mW, and the engine draws 373.4 mW in all.
+The top's analysis puts a partition's current into each of its M6 supply pins at the middle, so its worst nodes are the partition centres (12.7 mV on VDD at ``u_part3``), while every other node stays within 3.8 mV.
 
 Result SRAMs
 ------------
@@ -389,17 +389,17 @@ Timing results
      - hold WNS
      - run
    * - engine sign-off, both modes at SS and FF, partitions by their timing views
-     - +43.0 ps
-     - +8.4 ps
-     - r012
+     - +43.4 ps
+     - +9.4 ps
+     - r014
    * - partition sign-off
      - +19.9 ps (estimate)
      - +9.5 ps (estimate)
-     - r012
+     - r014 (the layout of r012)
    * - both levels timed flat, ``func`` mode
      - +11.6 ps (SS)
-     - +8.6 ps (FF)
-     - r012
+     - +7.3 ps (FF)
+     - r014
 
 The flat figures come from the project's own check, described in Own checks, section Flat timing.
 
