@@ -198,3 +198,28 @@ Hand-off
 ``make handoff`` and ``make handoff-checks`` then ran in the same clone.
 Every view of both levels was written, the resolved constraints gave the same port slacks as the originals at both levels and in both modes (5,982 port checks at the top, 948 in the partition, within 0 ps), and each Liberty view lay within 2 ps of its layout at SS, TT and FF (3,988 port checks at the top, 632 in the partition).
 The top's Liberty gives its ``clk`` pin a clock-tree path of 333.2 to 406.1 ps at SS and 209.2 to 260.8 ps at FF for an ideal edge, against 373.6 to 447.1 ps and 227.4 to 267.9 ps in r012, in line with the shorter tree.
+
+Release bars
+------------
+
+``signoff run --release`` ran at both levels on the signed build of the same clone, with its own output folder outside ``build/signoff``, beside the whole top run (partition with 3 jobs once its whole run had passed, top with 2 jobs).
+
+.. code-block:: text
+
+   SIGNOFF PASS spmv_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS spmv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compared each level's figures with ``runs/signoff.csv`` as the whole runs had written it, and passed.
+The logs are ``doc/signoff/spmv_part_release.txt`` and ``doc/signoff/spmv_top_release.txt``.
+
+CI
+--
+
+A rehearsal of CI on commit 2110f76, in a clean clone with an empty home folder, passed: 11 passed, 0 failed, in 1,491 s.
+
+Not checked
+-----------
+
+The IR figures rest on the SRAMs' estimated 3 mW each, and the top's analysis injects each partition's current at the middle of its supply pins, which overstates the drop at the partition centres (every other node is within 3.8 mV).
+No own analysis with the partitions' current spread along their pins was made, because the check passes as the command measures it.
