@@ -129,6 +129,10 @@ proc flow_cap_slvt {cap} {
     return $moved
 }
 
+# Options of the setup repair on global routes and of every hold repair, which a level's repair hook may set
+set flow_grt_setup_options {}
+set flow_hold_options {}
+
 # Setup margin in ps that each stage must leave at the slow corner, derived in the flow page from every run signed off
 array set flow_margin {place 25 cts 10 grt -5 drt -5 route -5}
 
@@ -280,6 +284,114 @@ proc flow_attach_clock_pins {detached buffer} {
             -buffer_name [string map {. _} $name]_clock -net_name [string map {. _} $name]_clock]
         puts "clock: $name on a buffer of its own, fed from [$parent getName]"
     }
+}
+
+# Loads of a net, as its input terminals
+proc flow_net_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+    }
+    return $loads
+}
+
+# Driver of a net for timing: the cell's output pin, or the port
+proc flow_net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] }
+    }
+    return [get_ports [[lindex [$net getBTerms] 0] getName]]
+}
+
+# Net of an input port where it fans out: past the port buffer and any buffer that drives one load alone
+proc flow_input_fanout_net {port} {
+    set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+    while {1} {
+        set loads [flow_net_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Pad input bits for hold ahead of their fan-out, up to the hold margin. A stream bit that reaches two or four
+# registers then takes one chain of buffers in place of one a register. Bits with more loads than the limit are
+# control inputs into logic and are left to the hold repair, and padding stops where a buffer would take the
+# bit's setup slack below the stage's margin plus the room given, since a buffer costs about three times at SS
+# what it gains at FF.
+proc flow_pad_inputs {patterns hold_margin setup_margin setup_room cell fanout_limit} {
+    set bits 0
+    set added 0
+    foreach port [get_ports $patterns] {
+        set net [flow_input_fanout_net $port]
+        if {[llength [flow_net_loads $net]] > $fanout_limit} continue
+        set name [string map {[ _ ] {}} [get_name $port]]
+        set count 0
+        while {$count < 12} {
+            set driver [flow_net_driver $net]
+            set hold [get_property $driver slack_min]
+            set setup [get_property $driver slack_max]
+            if {$hold eq "" || $hold >= $hold_margin || $setup < $setup_margin + $setup_room} break
+            insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name hold_${name}_ -net_name hold_${name}_
+            incr count
+        }
+        if {$count} {
+            incr bits
+            incr added $count
+        }
+    }
+    puts "hold: $added buffers ahead of the fan-out of $bits input bits"
+}
+
+# Nets from a pin back through buffers and inverters to the register or port that drives them
+proc flow_fanin_nets {term} {
+    set nets {}
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $nets
+}
+
+# Nets from a net forward through buffers and inverters to every other load
+proc flow_fanout_tree {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach term [flow_net_loads $net] {
+            set inst [$term getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
+        }
+    }
+    return $nets
+}
+
+# Control nets: those into the given pins of every hardened block and into the enables of the given clock
+# gates, back to their registers, and the whole tree of the scan enable
+proc flow_control_nets {block_pins gate_pattern} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach name $block_pins { lappend nets {*}[flow_fanin_nets [$inst findITerm $name]] }
+        } elseif {[string match $gate_pattern [$inst getName]]} {
+            lappend nets {*}[flow_fanin_nets [$inst findITerm ENA]]
+        }
+    }
+    lappend nets {*}[flow_fanout_tree [[$block findBTerm scan_en] getNet]]
+    return [lsort -unique $nets]
 }
 
 # Clock report: insertion delay and skew at each corner

@@ -17,10 +17,14 @@ flow_report grt_before
 
 # Repair on the global routes and update them
 global_route -start_incremental
+flow_hook ${level}_design
 repair_design
 flow_hook ${level}_repair
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup {*}$flow_grt_setup_options
+if {[info exists hold_padded_inputs]} {
+    flow_pad_inputs $hold_padded_inputs $hold_margin $flow_margin(grt) $hold_pad_room $hold_pad_cell $hold_pad_fanout
+}
+repair_timing -hold -hold_margin $hold_margin {*}$flow_hold_options
 detailed_placement
 global_route -end_incremental
 

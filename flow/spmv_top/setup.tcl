@@ -99,6 +99,23 @@ set utilization_target 70
 set place_density 0.6
 set slvt_cap 0.35
 
+# Port buffers: the smallest RVT buffer, since the ports' budgets leave little setup to win and every
+# picosecond that a port buffer gains at FF is paid back in hold buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Hold padding of the stream and bus inputs ahead of their fan-out, which the clock-tree and global-route
+# stages run before their hold repair; inputs into more registers than the limit are left to the repair
+set hold_padded_inputs {nz_data* nz_keep* nz_valid nz_last vec_data* vec_valid vec_last dr_ready
+    hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}
+set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_pad_room 60
+set hold_pad_fanout 4
+
+# Control nets, which keep the router's sharp edges beside the partitions: the partitions' reset, scan
+# enable and wake pins, the enables of the zone clock gates, and the scan enable tree
+set control_block_pins {rst_n scan_en wake}
+set control_gates *_gate.u_icg
+
 # Clock tree: LVT buffers, skew bound for the port registers, hold margin for extraction
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
