@@ -1,6 +1,6 @@
 # Hand-off views of the top and constraints that stand alone
 
-.PHONY: top-views sdc part-sdc top-sdc check-sdc check-models handoff-checks clock-figures
+.PHONY: top-views sdc part-sdc top-sdc check-sdc check-models handoff-checks clock-figures compare-views
 
 # Top views for the chip: abstract LEF, and Liberty at each corner in a session of its own, with the
 # partitions' views of the same corner
@@ -79,3 +79,13 @@ $(TOP)/reports/clock_figures_%.txt: $(TOP)/route.odb $(PART_VIEWS) constraints/s
 	@grep "^clock_figures: " $(TOP)/logs/clock_figures_$*.log > $@
 clock-figures: $(CLOCK_FIGURES)
 	@cat $^
+
+# Interface of build/handoff against RELEASE_REF, the hand-off of the previous release built from its own commit.
+# Outline, pins, pin shapes and directions must match exactly, and clock-pin timing at every corner within 5 ps.
+# RELEASE_CLOCK_FIGURES, the saved output of that release's make clock-figures, adds the insertion delays.
+RELEASE_REF ?=
+RELEASE_CLOCK_FIGURES ?=
+compare-views: $(if $(RELEASE_CLOCK_FIGURES),$(CLOCK_FIGURES))
+	@test -n "$(RELEASE_REF)" || { echo "compare-views: set RELEASE_REF to the hand-off folder of the previous release"; exit 1; }
+	$(if $(RELEASE_CLOCK_FIGURES),cat $(CLOCK_FIGURES) > $(TOP)/reports/clock_figures.txt)
+	scripts/compare_views $(RELEASE_REF) $(HANDOFF) $(if $(RELEASE_CLOCK_FIGURES),--clock-figures $(RELEASE_CLOCK_FIGURES) $(TOP)/reports/clock_figures.txt)
