@@ -161,6 +161,11 @@ proc flow_report {stage} {
         report_checks -path_delay min -corner [$corner name] -group_path_count 5 -digits 1 >> $path
     }
     set multi [expr {[llength [sta::scenes]] > 1}]
+
+    # List the setup slack of every endpoint at the slow corner, for the derivation of the stage margins
+    set corner [expr {$multi ? {-corner slow} : {}}]
+    report_checks -path_delay max -format end -group_path_count 1000000 -digits 1 {*}$corner > $dir/${stage}_endpoints.txt
+
     set lines {}
     lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps at the slow corner" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
     if {$multi} {
@@ -392,6 +397,35 @@ proc flow_control_nets {block_pins gate_pattern} {
     }
     lappend nets {*}[flow_fanout_tree [[$block findBTerm scan_en] getNet]]
     return [lsort -unique $nets]
+}
+
+# Upsize the buffers that drive the given nets until every load sees an edge within the target at the slow
+# corner, one size at a time in the given order of drive strengths
+proc flow_sharpen_buffered_nets {nets target sizes} {
+    set db [ord::get_db]
+    set upsized 0
+    foreach net $nets {
+        for {set round 0} {$round < 3} {incr round} {
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} { set worst $slew }
+            }
+            if {$worst <= $target} break
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "" || ![regexp {^BUFx([0-9]+f?)_(.*)$} [[$driver getMaster] getName] -> size flavour]} break
+            set index [lsearch -exact $sizes $size]
+            if {$index < 0 || $index + 1 >= [llength $sizes]} break
+            set stronger [$db findMaster BUFx[lindex $sizes [expr {$index + 1}]]_$flavour]
+            if {$stronger eq "NULL"} break
+            $driver swapMaster $stronger
+            incr upsized
+        }
+    }
+    puts "control: $upsized buffers upsized for edges within $target ps"
 }
 
 # Clock report: insertion delay and skew at each corner

@@ -18,6 +18,9 @@ flow_report grt_before
 # Repair on the global routes and update them
 global_route -start_incremental
 flow_hook ${level}_design
+if {[info exists control_block_pins]} {
+    flow_sharpen_buffered_nets [flow_control_nets $control_block_pins $control_gates] $control_edge_target $control_buffer_sizes
+}
 repair_design
 flow_hook ${level}_repair
 repair_timing -setup {*}$flow_grt_setup_options

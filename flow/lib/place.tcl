@@ -20,11 +20,7 @@ if {[info exists scan_feet]} {
 }
 
 # Buffer the ports and place again with the chains
-if {[info exists port_buffer]} {
-    buffer_ports -inputs -outputs -buffer_cell $port_buffer
-} else {
-    buffer_ports -inputs -outputs
-}
+buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $place_density
 
 # Repair slew, capacitance and fan-out, then setup at the slow corner up to the stage's margin

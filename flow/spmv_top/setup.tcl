@@ -99,10 +99,6 @@ set utilization_target 70
 set place_density 0.6
 set slvt_cap 0.35
 
-# Port buffers: the smallest RVT buffer, since the ports' budgets leave little setup to win and every
-# picosecond that a port buffer gains at FF is paid back in hold buffers
-set port_buffer BUFx2_ASAP7_75t_R
-
 # Hold padding of the stream and bus inputs ahead of their fan-out, which the clock-tree and global-route
 # stages run before their hold repair; inputs into more registers than the limit are left to the repair
 set hold_padded_inputs {nz_data* nz_keep* nz_valid nz_last vec_data* vec_valid vec_last dr_ready
@@ -115,6 +111,11 @@ set hold_pad_fanout 4
 # enable and wake pins, the enables of the zone clock gates, and the scan enable tree
 set control_block_pins {rst_n scan_en wake}
 set control_gates *_gate.u_icg
+
+# Edge that the control nets' buffers are sized for on global routes, 11 ps inside the 71 ps that the
+# layout check holds them to on extracted routes, and the buffer sizes to step through
+set control_edge_target 60
+set control_buffer_sizes {2 3 4 5 6f 8 10 12 16f 24}
 
 # Clock tree: LVT buffers, skew bound for the port registers, hold margin for extraction
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
