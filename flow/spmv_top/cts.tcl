@@ -18,6 +18,7 @@ detailed_placement
 estimate_parasitics -placement
 flow_read_constraints_on_tree
 flow_report_clock cts_tree
+flow_report cts_before
 
 # Repair setup, then hold at both corners. Both keep the stage's setup margin, because hold buffers on the
 # stream inputs, whose minimum input delay is 0, otherwise took the top's setup slack to 4 ps (r012). The
