@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Six short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the idle power, timing across both levels at once, and the flow's parasitic estimates against extraction.
+Seven short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the edges of the top's control nets, the idle power, timing across both levels at once, and the flow's parasitic estimates against extraction.
 Each prints its progress and ends with one ``PASS`` or ``FAIL`` line, with exit status 0 or 1.
 A check that cannot run fails: a missing database, netlist, tool or report line is a failure, never a skip.
 The scripts read the flow's results in ``build/flow/LEVEL/`` and keep their own files in ``build/checks/`` and ``build/timing/``.
@@ -10,7 +10,8 @@ Running the checks
 ------------------
 
 ``scripts/checks.mk`` gives one make target for each script.
-``CHECK_LAYOUT`` names the layout database that the first four read (``place`` by default), and ``make signoff`` sets it to ``route``; the last two always read the routed layouts.
+``CHECK_LAYOUT`` names the layout database that the first five read (``place`` by default), and ``make signoff`` sets it to ``route``; the last two always read the routed layouts.
+``check-control-edges`` reads the stage's extraction as well, so it needs a routed stage, and CI runs it with ``CHECK_LAYOUT=route``.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +33,10 @@ Running the checks
      - ``scripts/slvt_share``
      - SLVT share of the standard cells, per level
      - 35%
+   * - ``check-control-edges``
+     - ``scripts/control_edges``
+     - worst slew of the top's control nets and of the data nets at the partition pins, at SS
+     - 71 ps and 320 ps
    * - ``check-idle-power``
      - ``scripts/idle_power``
      - idle standard-cell power over full-load power
@@ -112,6 +117,133 @@ Taps, fillers, decaps, banks and partitions are left out of the count, because t
 
 On the routed layouts of r010, SLVT is 9.0% of 22,320 cells in the partition and 8.6% of 108,568 cells at the top.
 The check was seen to fail on a copy of the partition's netlist with its LVT and its first 10,000 RVT cells renamed to SLVT (74.2%).
+
+Control net edges
+-----------------
+
+``scripts/control_edges`` holds the control nets of the routed top to a sharp edge at the slow corner.
+A slow edge is open to crosstalk from the wires beside it, and a glitch on a control net reaches a whole partition or the whole top.
+A glitch on ``scan_en`` takes every flop onto its scan input and opens every clock gate.
+The router's design repair sharpens the nets beside the partitions to its crosstalk limit of 71.263 ps, and every control net must keep a driver and a worst slew of at most 71.0 ps (``LIMIT``) even where the repair no longer reaches it.
+
+The script finds the control nets by query on the loaded layout.
+Every trace passes through buffers and inverters alone and stops at the first other cell or at a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - group
+     - nets
+   * - partition resets
+     - from the ``rst_n`` pin of every partition back to its reset synchronizer
+   * - reset synchronizer inputs
+     - from the data and reset pins of each synchronizer that drives a partition reset back to the previous register or the port ``rst_n``
+   * - scan enable tree
+     - from the port ``scan_en`` forward to every load, the partitions' ``scan_en`` pins included
+   * - zone clock gate enables
+     - from the enable pin of the gate cell in ``u_front_gate``, ``u_spine_gate`` and ``u_drain_gate`` back to the gate that forms the enable
+   * - partition wakes
+     - from the ``wake`` pin of every partition back to its register in the crossbar port
+   * - data
+     - every other net with a pin on a partition (the lane, drain, credit and scan chain nets), except the clock, whose tree has its own limit
+
+The synchronizers are the ``spmv_reset_sync`` instances of ``rtl/spmv_top.sv``, and the enable pin is the pin of the gate cell that ``rtl/spmv_clkgate.sv`` connects to ``enable``.
+The ties inside a synchronizer have no edge and are listed but not measured.
+A partition reset that starts anywhere but at a synchronizer register fails, and so does a partition pin that no trace reaches.
+
+OpenROAD reads the kit's LEF and SS Liberty, the partition's views in ``spmv_part/views/``, the top's DEF and SPEF of the stage, and ``constraints/spmv_top/func.sdc``, with the clocks propagated.
+The functional mode holds ``scan_en`` at 0 by case analysis, so the script lifts that case, as the flow does, to time the tree.
+For each net it takes the worst rise or fall slew over all its load pins and output ports, and the cell that drives it.
+A net driven by an input port alone counts as driven by the port's driving cell (``BUFx4_ASAP7_75t_R`` in the constraints), and the report names those nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - limit
+   * - control nets
+     - 71.0 ps, with a driver and extracted parasitics
+   * - data nets at the partition pins
+     - 320 ps (``DATA_LIMIT``), the library's own limit, which the sign-off command also checks
+
+The check also fails on a group that is found empty, on a net without a load, on a missing input, on a line of the session that it cannot read, and on a session that stops or runs past 15 minutes.
+The report, with the count, worst net, driver cell and median of each group, goes to ``build/checks/control_edges.txt``, and every net with its slew and driver to ``build/checks/control_edges_nets.txt``.
+``--flow`` reads another build folder, and ``--def`` reads another top DEF with the stage's SPEF, such as a faulty copy.
+The check takes about 2.5 minutes on 4 threads.
+
+On the routed top of release 1.0 (r014) the check fails, with 308 of 2,195 control nets over 71 ps.
+Of these, 284 are driven by ``BUFx2`` cells of the design repair, most of them with 8 or 9 loads, and on all but a few the slew at the driver's own output is already over the limit, so the cause is the drive and not the wire.
+The flow of release 1.1 therefore sizes the buffers of every control net for 60 ps on the global routes (flow page, section Edges beside the partitions), and the routed top of r015 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets (r014)
+     - worst, ps (r014)
+     - over (r014)
+     - nets (r015)
+     - worst, ps (r015)
+     - median, ps (r015)
+     - over (r015)
+   * - partition resets
+     - 24
+     - 91.1
+     - 1
+     - 35
+     - 60.6
+     - 41.7
+     - 0
+   * - reset synchronizer inputs
+     - 16
+     - 45.7
+     - 0
+     - 9
+     - 69.2
+     - 20.8
+     - 0
+   * - scan enable tree
+     - 2,116
+     - 84.2
+     - 304
+     - 2,120
+     - 67.5
+     - 51.4
+     - 0
+   * - zone clock gate enables
+     - 7
+     - 80.4
+     - 1
+     - 8
+     - 69.2
+     - 47.6
+     - 0
+   * - partition wakes
+     - 32
+     - 88.6
+     - 2
+     - 32
+     - 69.8
+     - 50.6
+     - 0
+   * - data at the partition pins
+     - 2,504
+     - 136.9
+     - 0
+     - 2,504
+     - 241.6
+     - 83.8
+     - 0
+
+The check was seen to fail on a copy of that DEF in which ``rebuffer21262``, the driver of the reset net of ``u_part3``, was changed from ``BUFx3_ASAP7_75t_SL`` to ``BUFx2_ASAP7_75t_R``, the weakest buffer of the cell list.
+That net went from 61.7 ps to 110.3 ps, one failure more than the 308 of the released layout:
+
+.. code-block:: text
+
+   scripts/control_edges --flow FLOW --def COPY
+     partition resets: net20513 slew 110.29 ps over 71.0 ps at u_part3/rst_n, driven by rebuffer21262/Y (BUFx2_ASAP7_75t_R)
+   control_edges FAIL: 309 problem(s), 133 s
 
 Idle power
 ----------
@@ -237,3 +369,65 @@ The script takes the 500 worst endpoints of each session and compares the two sl
 The check was seen to fail on the kit's own layer values (M2 resistance 1.56 of extraction, r007) and on a missing input.
 
 The figures of the final layouts are in the Correlation note.
+
+Release interface
+-----------------
+
+A new release of the engine may change the layout inside it, but the chip places, connects and balances the engine from its hand-off views, so these must stay as they were.
+``scripts/compare_views`` reads two hand-off folders as ``make handoff`` writes them and compares every level that both contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - view
+     - compared
+     - limit
+   * - LEF
+     - the macro's ``SIZE``, ``ORIGIN`` and ``CLASS``, and every pin by name with its direction, use and every port shape (layer and ``RECT``, ``POLYGON``, ``PATH`` or ``VIA`` coordinates), with the definitions of the vias that the power pins place
+     - exactly
+   * - Liberty at SS, TT and FF
+     - the pins and their directions
+     - exactly
+   * - Liberty at SS, TT and FF
+     - the minimum and maximum clock-tree path of each clock pin (``clk``, and ``hclk`` at the top), rise and fall, at every index point
+     - 5 ps
+   * - Liberty at SS, TT and FF
+     - the minimum pulse width and minimum period of each clock pin
+     - shown only
+   * - clock figures
+     - insertion delay to the mean register arrival from ``clk`` and ``hclk`` at SS and FF, with the driving cell and with an ideal edge at the pins
+     - 5 ps
+
+The limit is 5 ps because the chip balances each engine's ``clk`` pin against its insertion delay, and any change of that delay appears as skew at the engine's stream ports.
+Where the index points of two tables differ, the new table is read at the old points by linear interpolation, and the row says so.
+The pulse-width and period checks follow the timing inside the level, so a change there is shown as ``internal`` and does not fail.
+Obstructions, antenna figures and the arcs of the data pins are not compared, because they follow the layout inside the engine and each release's own sign-off holds its port budgets.
+
+The script prints a table for each view with the old value, the new value and the difference, and lists every difference by pin name, layer and shape.
+A level, view, corner, pin, arc or figure that only one side has fails, and so does a line that the script cannot read.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+The reference is the hand-off of the previous release, built from that release's commit in a clone of its own.
+For release 1.0, check out commit 0080a34 and run ``make gds views sdc`` and ``make handoff`` there, which took 362 s and 4 s on 8 threads.
+That commit has no ``make clock-figures``, so you run it from commit 83b4a2c, which adds the target and changes no flow file, on the same build folder (20 s), and keep its output.
+
+.. code-block:: text
+
+   make compare-views RELEASE_REF=REF/build/handoff RELEASE_CLOCK_FIGURES=REF_CLOCK_FIGURES
+
+The target compares ``build/handoff`` against ``RELEASE_REF`` and stops with a message when ``RELEASE_REF`` is not set.
+With ``RELEASE_CLOCK_FIGURES`` it also measures the current layout's clock figures, as ``make clock-figures`` does, and compares them with the saved ones.
+Reading both hand-offs takes about 15 s, most of it in the top's LEF.
+
+Release 1.0 compared with itself passes, reading the clock-tree arcs and insertion delays given in Chip integration, section Clocks.
+The check was seen to fail on a copy of that hand-off in which the top's pin ``nz_data[0]`` was moved up by one M4 track (48 nm) and the first point of the rising maximum clock-tree path of ``clk`` at SS was raised by 6 ps:
+
+.. code-block:: text
+
+   compare_views: spmv_top: pin nz_data[0] M4 RECT 0 178.272 0.084 178.296 only in the old LEF
+   compare_views: spmv_top: pin nz_data[0] M4 RECT 0 178.32 0.084 178.344 only in the new LEF
+   compare_views: spmv_top ss: clk max_clock_tree_path cell_rise at 0: 406.13 ps became 412.13 ps, +6.00 ps beyond 5 ps
+   compare_views FAIL: 3 difference(s) or problem(s), in 14.3 s

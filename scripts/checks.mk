@@ -3,7 +3,7 @@
 # Layout stage that the checks read
 CHECK_LAYOUT ?= place
 
-.PHONY: check-reset-x check-scan check-slvt check-idle-power
+.PHONY: check-reset-x check-scan check-slvt check-control-edges check-idle-power
 
 check-reset-x:
 	scripts/reset_xcheck --layout $(CHECK_LAYOUT)
@@ -13,6 +13,9 @@ check-scan:
 
 check-slvt:
 	scripts/slvt_share --layout $(CHECK_LAYOUT)
+
+check-control-edges:
+	scripts/control_edges --layout $(CHECK_LAYOUT)
 
 check-idle-power:
 	scripts/idle_power --layout $(CHECK_LAYOUT)

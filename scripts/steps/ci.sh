@@ -24,3 +24,6 @@ step layout-check make check
 # shift through every chain of the routed netlists and count SLVT cells
 step scan-check make check-scan CHECK_LAYOUT=route
 step slvt-check make check-slvt CHECK_LAYOUT=route
+
+# hold the top's control nets to a sharp edge at the slow corner
+step control-edges make check-control-edges CHECK_LAYOUT=route
