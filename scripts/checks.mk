@@ -3,7 +3,7 @@
 # Layout stage that the checks read
 CHECK_LAYOUT ?= place
 
-.PHONY: check-reset-x check-scan check-slvt check-control-edges check-idle-power
+.PHONY: check-reset-x check-scan check-slvt check-control-edges check-idle-power check-leakage
 
 check-reset-x:
 	scripts/reset_xcheck --layout $(CHECK_LAYOUT)
@@ -19,3 +19,6 @@ check-control-edges:
 
 check-idle-power:
 	scripts/idle_power --layout $(CHECK_LAYOUT)
+
+check-leakage:
+	scripts/top_leakage

@@ -54,7 +54,7 @@ release-top:
 	signoff run signoff/spmv_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/release/spmv_top
 
 release-scripts:
-	$(MAKE) check-reset-x check-scan check-slvt check-control-edges check-idle-power check-flat-timing check-rc CHECK_LAYOUT=route
+	$(MAKE) check-reset-x check-scan check-slvt check-control-edges check-idle-power check-leakage check-flat-timing check-rc CHECK_LAYOUT=route
 
 release-layout:
 	$(MAKE) check flow-ci
