@@ -133,8 +133,13 @@ proc flow_cap_slvt {cap} {
 set flow_grt_setup_options {}
 set flow_hold_options {}
 
-# Setup margin in ps that each stage must leave at the slow corner, derived in the flow page from every run signed off
-array set flow_margin {place 25 cts 10 grt -5 drt -5 route -5}
+# Setup slack in ps that the repairs of placement and the clock tree aim for at the slow corner, and that
+# the hold padding on global routes keeps
+array set flow_aim {place 25 cts 10 grt -5}
+
+# Setup margin in ps that each stage must leave at the slow corner, derived in the flow page from the endpoints
+# that are critical at sign-off. It is kept apart from the repairs' aims, so that a new margin changes no layout.
+array set flow_margin {place 40 cts 5 grt -5 drt -5 route -5}
 
 # Worst slack of one kind at one corner, in ps
 proc flow_slack {kind corner} {

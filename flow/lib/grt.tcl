@@ -25,7 +25,7 @@ repair_design
 flow_hook ${level}_repair
 repair_timing -setup {*}$flow_grt_setup_options
 if {[info exists hold_padded_inputs]} {
-    flow_pad_inputs $hold_padded_inputs $hold_margin $flow_margin(grt) $hold_pad_room $hold_pad_cell $hold_pad_fanout
+    flow_pad_inputs $hold_padded_inputs $hold_margin $flow_aim(grt) $hold_pad_room $hold_pad_cell $hold_pad_fanout
 }
 repair_timing -hold -hold_margin $hold_margin {*}$flow_hold_options
 detailed_placement

@@ -23,13 +23,13 @@ if {[info exists scan_feet]} {
 buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair slew, capacitance and fan-out, then setup at the slow corner up to the stage's margin
+# Repair slew, capacitance and fan-out, then setup at the slow corner up to the stage's aim
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
 flow_hook ${level}_repair
-repair_timing -setup -setup_margin $flow_margin(place)
+repair_timing -setup -setup_margin $flow_aim(place)
 detailed_placement
 
 # Hold SLVT to its cap and legalize once more

@@ -25,13 +25,13 @@ flow_read_constraints_on_tree
 flow_report_clock cts_tree
 flow_report cts_before
 
-# Repair setup, then hold at both corners. Both keep the stage's setup margin, because hold buffers on the
+# Repair setup, then hold at both corners. Both keep the stage's setup aim, because hold buffers on the
 # stream inputs, whose minimum input delay is 0, otherwise took the top's setup slack to 4 ps (r012).
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $flow_margin(cts)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $flow_margin(cts)
+repair_timing -setup -setup_margin $flow_aim(cts)
+repair_timing -hold -hold_margin $hold_margin -setup_margin $flow_aim(cts)
 detailed_placement
 check_placement
 

@@ -20,18 +20,18 @@ flow_read_constraints_on_tree
 flow_report_clock cts_tree
 flow_report cts_before
 
-# Repair setup, then hold at both corners. Both keep the stage's setup margin, because hold buffers on the
+# Repair setup, then hold at both corners. Both keep the stage's setup aim, because hold buffers on the
 # stream inputs, whose minimum input delay is 0, otherwise took the top's setup slack to 4 ps (r012). The
 # stream bits are padded ahead of their fan-out first, so that the repair finds little left on them.
 repair_design
 detailed_placement
 estimate_parasitics -placement
 flow_hook ${level}_repair
-repair_timing -setup -setup_margin $flow_margin(cts)
-flow_pad_inputs $hold_padded_inputs $hold_margin $flow_margin(cts) $hold_pad_room $hold_pad_cell $hold_pad_fanout
+repair_timing -setup -setup_margin $flow_aim(cts)
+flow_pad_inputs $hold_padded_inputs $hold_margin $flow_aim(cts) $hold_pad_room $hold_pad_cell $hold_pad_fanout
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin $flow_margin(cts) {*}$flow_hold_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $flow_aim(cts) {*}$flow_hold_options
 detailed_placement
 check_placement
 
