@@ -10,6 +10,23 @@ read_spef [flow_dir]/drt.spef
 flow_read_constraints_on_tree
 flow_routing_layers $level
 
+# Route again, on fresh global routes, every net whose metal the wiring check faults, such as a clock
+# leaf that the router closed into a loop on M1 (r015), and extract again
+set spef [flow_dir]/drt.spef
+flow_hook ${level}_wiring
+if {[info exists faulty_nets] && [llength $faulty_nets]} {
+    global_route -start_incremental
+    foreach net $faulty_nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    detailed_route -output_drc [flow_dir]/reports/route_drc.rpt -verbose 1
+    set spef [flow_dir]/wiring.spef
+    extract_parasitics -ext_model_file $tech(rules)
+    write_spef $spef
+    read_spef $spef
+    flow_read_constraints_on_tree
+    puts "eco: [llength $faulty_nets] nets with wiring faults routed again, [check_wiring] faults left"
+}
+
 # Repair what extraction shows, and extract again
 if {[flow_has_violations [flow_violations]]} {
     flow_eco_repair $level $hold_margin $filler_cells
@@ -20,7 +37,7 @@ if {[flow_has_violations [flow_violations]]} {
     flow_violations
 } else {
     puts "eco: nothing to repair"
-    file copy -force [flow_dir]/drt.spef [flow_dir]/route.spef
+    file copy -force $spef [flow_dir]/route.spef
 }
 
 flow_save route
