@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Seven short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the edges of the top's control nets, the idle power, timing across both levels at once, and the flow's parasitic estimates against extraction.
+Eight short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the edges of the top's control nets, the idle power, the top's own leakage, timing across both levels at once, and the flow's parasitic estimates against extraction.
 Each prints its progress and ends with one ``PASS`` or ``FAIL`` line, with exit status 0 or 1.
 A check that cannot run fails: a missing database, netlist, tool or report line is a failure, never a skip.
 The scripts read the flow's results in ``build/flow/LEVEL/`` and keep their own files in ``build/checks/`` and ``build/timing/``.
@@ -10,7 +10,7 @@ Running the checks
 ------------------
 
 ``scripts/checks.mk`` gives one make target for each script.
-``CHECK_LAYOUT`` names the layout database that the first five read (``place`` by default), and ``make signoff`` sets it to ``route``; the last two always read the routed layouts.
+``CHECK_LAYOUT`` names the layout database that the first five read (``place`` by default), and ``make signoff`` sets it to ``route``; the last three always read the routed layouts.
 ``check-control-edges`` reads the stage's extraction as well, so it needs a routed stage, and CI runs it with ``CHECK_LAYOUT=route``.
 
 .. list-table::
@@ -41,6 +41,10 @@ Running the checks
      - ``scripts/idle_power``
      - idle standard-cell power over full-load power
      - 15%
+   * - ``check-leakage``
+     - ``scripts/top_leakage``
+     - leakage of the top's own cells at SS and at TT
+     - release 1.0's figures
    * - ``check-flat-timing``
      - ``scripts/flat_timing``
      - setup and hold slack of both levels timed flat, each mode and corner
@@ -270,6 +274,21 @@ The check was seen to fail on its limit with copies of the routed netlists in wh
 Idle power then rises from 3.25 mW to 55 mW, mostly in the clock trees behind the open gates.
 
 On placed netlists with every clock gate forced open, the workload run itself fails, because the registers behind inferred gates then load in every cycle.
+
+Top leakage
+-----------
+
+``scripts/top_leakage`` reads the top's routed DEF with the kit's Liberty of one corner and the partition's views of the same corner, in an OpenROAD session for SS and one for TT, and reports the leakage column of ``report_power``, which needs no activity.
+The partitions and banks count as macros and are left out, so the figure is that of the top's own standard cells.
+The check fails where either figure is above release 1.0's, which the same script read from a build of commit 0080a34 (r014): 1.0572 mW at SS and 0.1444 mW at TT.
+It also fails on a session that stops, runs past 15 minutes or prints no power table.
+On r015 it reads 0.6563 mW at SS and 0.0846 mW at TT.
+The check was seen to fail on a copy of r015's DEF in which every RVT cell of the top was changed to its SLVT twin:
+
+.. code-block:: text
+
+   top_leakage: FAIL ss: 6.5795 mW is above release 1.0's 1.0572 mW
+   top_leakage: FAIL tt: 1.0576 mW is above release 1.0's 0.1444 mW
 
 Flat timing
 -----------

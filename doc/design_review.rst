@@ -150,3 +150,43 @@ Found by the reference model
      - minor
      - None to the widths, which the throughput needs. The count is recorded, and the top stays within the specification's ceiling of 64,000.
      - ``runs/r000_first_synthesis.rst``; sign-off size check
+
+Release 1.1
+-----------
+
+The plan of release 1.1, which recovers the top's repair buffers, was reviewed against the released 1.0 layouts and logs in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A shorter clock tree moves the insertion delay of 385.7 ps at SS and 237.2 ps at FF that the chip balances each engine's ``clk`` pin against, and the difference comes off the 455, 410 and 365 ps outside budgets at SS, or lets drain data change early at FF.
+     - serious
+     - The insertion delays and the Liberty clock-tree arcs are interface figures, kept within 5 ps of 1.0's, and the LEF is compared pin by pin. The placement stays 1.0's, because every other placement tried gave a tree 47 to 58 ps longer.
+     - ``make compare-views`` against 1.0's hand-off (r015: arcs within 1.1 ps, insertion delays within 0.5 ps, LEF the same)
+   * - J2
+     - The 18,729 nets that the router sharpens are spine nets beside the partitions, not nets over them, and the 15,146 rebuffers come from timing-driven placement, not from the repair aimed at the placement margin.
+     - serious
+     - Each cause is shown by an A/B run on the same database before any fix.
+     - run record r015, sections Cause 1 to Cause 4
+   * - J3
+     - With the edge repair bounded, weakly driven static nets (the partitions' resets, ``scan_en``, the zone gate enables and the wake signals) sit beside spine wires that switch every cycle, and nothing here analyses crosstalk.
+     - serious
+     - The control nets keep the router's cure and are sized for 60 ps on global routes; data nets keep the library's 320 ps; the top keeps at least +25 ps of sign-off setup slack as a reserve.
+     - ``make check-control-edges`` in CI and in ``make signoff`` (fails on 1.0's layout and on a weakened copy); sign-off slack of r015
+   * - J4
+     - Placement repairs up to its margin and the tree's hold repair gives part of it back, so the old rule would raise the margin from the loss that the margin itself causes.
+     - serious
+     - The repairs' aims are fixed settings, and the margins are derived apart from them from the endpoints critical at sign-off.
+     - ``scripts/stage_margins`` on r015 (flow page, section Stage margins); ``make flow-ci``
+   * - J5
+     - Buffers replaced by upsized or threshold-swapped drivers meet a cell count while area, leakage and standby power rise.
+     - serious
+     - The target is the top's own cell area in sign-off (at most 13,500 um2), with leakage at SS and TT, full-load and idle power and the SLVT share each no higher than 1.0's.
+     - sign-off size and power of r015, ``make check-leakage``, ``make check-idle-power``, ``make check-slvt``

@@ -261,6 +261,11 @@ After the tree, every step reads the constraints again with the tree built, so t
 The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone, and the difference between the flow's extraction and sign-off's.
 ``scan_en`` is left free in the flow, so it gets a buffer tree like any other net.
 
+At the top, the stream and bus inputs need about 50 ps of data delay at FF, because their minimum input delay of 0 counts from the mean register arrival with the early derate while the capturing register takes its clock with the late one.
+Each ``nz_data`` bit feeds two registers and each ``vec_data`` bit four, so the clock-tree and global-route stages pad every input bit into at most four registers with one chain of ``BUFx2`` ahead of its fan-out, up to the hold margin, before the hold repair (``flow_pad_inputs``).
+The padding stops where one more buffer would leave less than 60 ps of setup slack above the stage's aim, because a buffer costs about three times at SS what it gains at FF and these bits are setup-critical too.
+Every hold repair pads only ends that miss the margin, and the setup repair on global routes changes only the cells of failing paths, since otherwise it sizes thousands of cells on paths that meet and the faster cells need hold buffers again (run record r015).
+
 In the table, the tree builder's figures are its own estimate at the clock-tree stage.
 The routed figures come from the route stage's clock report, which counts from the input of the driver that the constraints place at each clock pin and carries the 5% early and late derates.
 
@@ -285,13 +290,57 @@ The routed figures come from the route stage's clock report, which counts from t
 
 The top's tree builder reports a skew of 224.4 ps on ``clk``, because it counts the partitions' pins, which it clocks early by their own insertion delay.
 
+Edges beside the partitions
+---------------------------
+
+The router's design repair has a cure for nets that switching neighbours could disturb, with an edge limit of 71.263 ps.
+Among hardened blocks it takes every spine net beside the partitions for such a net, and in release 1.0 it sharpened 18,729 of them with 19,023 buffers, which cost the top 1,506 um2 of cells, 7,257 threshold swaps and their hold buffers (run record r015).
+No check, no part of the specification and no practice of this project asks for 71 ps on data nets, and nothing on this machine analyses crosstalk, so the flow keeps the cure for the control nets alone.
+
+Control nets are those where one glitch reaches a whole partition or the whole top: the nets into every partition's ``rst_n``, ``scan_en`` and ``wake`` pins back to their registers, the enables of the three zone clock gates back to the gate that forms them, and the whole ``scan_en`` tree, since a glitch there takes every flop onto its scan input and opens every clock gate.
+The global-route stage finds them by query (``flow_control_nets``), runs the cure with every other signal net held, and then upsizes the buffer of each control net whose edge on the global routes exceeds 60 ps, one drive strength at a time, because 279 ``scan_en`` nets of 8 or 9 loads were still over 71 ps once extracted.
+``make check-control-edges`` holds every control net of the routed top to a driver and 71 ps at SS with extraction.
+
+Data nets keep the library's own limit of 320 ps, which sign-off's electrical check also holds.
+On the routed top of r015, at SS with extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - limit
+     - count
+     - worst
+     - median
+   * - control nets
+     - 71 ps
+     - 2,204
+     - 69.8 ps
+     - 51.4 ps
+   * - data nets at the partition pins
+     - 320 ps
+     - 2,504
+     - 241.6 ps
+     - 83.8 ps
+   * - every net with a load in the spine, control nets among them
+     - 320 ps
+     - 81,438
+     - 291.6 ps
+     - 36.4 ps
+
+In release 1.0 the control nets reached 91.1 ps (308 of 2,195 over 71 ps), and the data nets at the partition pins 136.9 ps (median 57.6 ps).
+The slowest data edges at the partition pins are the partitions' drain outputs into the spine, whose drivers lie inside the partition; in the spine, 1,849 nets are over 150 ps and 18,915 over the router's 71 ps.
+Crosstalk is not analysed, and the top keeps at least +25 ps of setup slack at sign-off as a reserve for it.
+
 Routing and GDS
 ---------------
 
 Global routing uses the level's signal layers, M2 to M6 in the partition and M2 to M7 at the top, and the stage repairs setup and hold on the global routes in an incremental session, so that the routes follow the changed cells.
 Detailed routing (``drt``) starts from those routes, and the stage then runs the antenna check (ASAP7 has no antenna rules, so it finds nothing), fills every row with filler cells of all three flavours, saves the database, extracts the parasitics with the kit's rules into ``drt.spef``, and times both corners on it.
 
-The ECO stage (``flow/LEVEL/eco.tcl``) reads the routed database with that extraction at both corners and counts setup and hold misses at each corner and slew, capacitance and fan-out violations.
+The ECO stage (``flow/LEVEL/eco.tcl``) reads the routed database with that extraction at both corners.
+At the top it first routes again, on fresh global routes, every net whose metal the wiring check faults (opens, dead ends, rings and joints), and extracts again, because r015's router closed one clock leaf net into a loop on M1.
+It then counts setup and hold misses at each corner and slew, capacitance and fan-out violations.
 When there are none, it prints ``eco: nothing to repair`` and saves the database unchanged as ``route``.
 Otherwise it takes the fillers out, repairs on incremental global routes, takes the wires off every net whose pins changed or whose cells were added, resized or moved, routes those nets again in detail, fills, extracts again and saves ``route``.
 Either way ``route.odb``, ``route.def`` and ``route.spef`` are the final database, which the GDS, the views, sign-off and the project's own checks read.
@@ -332,36 +381,51 @@ The rows that ``signoff/pending`` may hold for the flow are ``flow-LEVEL-drc``, 
 Stage margins
 -------------
 
-Each stage must leave at least the setup slack below at the slow corner, with OCV and uncertainty, and its report prints its worst slack against the margin (``cts: setup margin 10 ps met by 8.0 ps``).
+Each stage must leave at least the setup slack below at the slow corner, with OCV and uncertainty, and its report prints its worst slack against the margin (``cts: setup margin 5 ps met by 28.6 ps``).
 ``make flow-ci`` fails on a stage that missed its margin.
+The repairs of placement and the clock tree aim for a setup slack of their own, which is a setting of the flow and not the margin.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - clocks and wires
+     - repair aim
      - setup margin
    * - synthesis
      - ideal clocks, estimated layout
+     -
      - 0 ps by the synthesis estimate
    * - placement
      - ideal clocks, placement estimates
      - +25 ps
+     - +40 ps
    * - clock tree
      - propagated clocks, placement estimates
      - +10 ps
+     - +5 ps
    * - global route
      - propagated clocks, global-route estimates
+     - the repair's own
      - -5 ps
    * - detailed route and ECO
      - propagated clocks, the flow's extraction
+     - only misses
      - -5 ps
    * - sign-off
      - sign-off's extraction
+     -
      - 0 ps
 
-A stage's margin is the largest loss of worst setup slack from that stage to sign-off, over every recorded run that reached sign-off's timing at either level, rounded up to a multiple of 5 ps.
-A stage that leaves its margin then reaches sign-off with no setup miss in every run seen so far.
+Every stage lists the setup slack of every endpoint at the slow corner (``reports/STAGE_endpoints.txt``), and ``scripts/stage_margins`` matches them to sign-off's own table of the same layout.
+It takes the 200 endpoints that are worst at sign-off, reads their worst slack at the end of each stage, and calls the difference to sign-off's worst slack the stage's loss.
+A stage's margin is the largest loss over the runs of the current flow, rounded up to a multiple of 5 ps, so that a stage that leaves its margin reaches sign-off without a setup miss in every such run.
+
+Up to release 1.0 each stage's margin was the loss of worst slack from that stage to sign-off over every recorded run, and placement and the clock tree also repaired up to their margins.
+That rule fed itself: placement repaired up to its margin, the clock tree and hold buffers took back part of it, and the larger loss raised the margin again (r012's partition lost 35.5 ps from 55.4 ps).
+From release 1.1 the aims stay fixed, so a new margin changes no layout and cannot raise its own loss, and only runs of the flow as it now stands count.
+The loss still reflects the aim that the runs were made with, which the table states.
+In both runs below the worst endpoint of every stage is among sign-off's 200 worst, so the matched slack is the stage's worst slack.
 
 .. list-table::
    :header-rows: 1
@@ -370,78 +434,27 @@ A stage that leaves its margin then reaches sign-off with no setup miss in every
      - placement
      - clock tree
      - global route
-     - detailed route
+     - detailed route and ECO
      - sign-off
-   * - r004 partition
-     - 38.0 (+16.5)
-     - 6.7 (-14.8)
-     - 11.3 (-10.2)
-     - 16.0 (-5.5)
-     - 21.5
-   * - r005 top
-     - 17.3 (-21.5)
-     - 7.6 (-31.2)
-     - 4.9 (-33.9)
-     - 27.3 (-11.5)
-     - 38.8
-   * - r006 partition
-     - 37.6 (+22.1)
-     - 22.9 (+7.4)
-     - 6.6 (-8.9)
-     - 9.6 (-5.9)
-     - 15.5
-   * - r009 partition
-     - 37.2 (+17.9)
-     - 27.4 (+8.1)
-     - 9.1 (-10.2)
-     - 11.6 (-7.7)
-     - 19.3
-   * - r010 partition
-     - 29.2 (+10.9)
-     - 18.0 (-0.3)
-     - 10.1 (-8.2)
-     - 12.5 (-5.8)
-     - 18.3
-   * - r010 top
-     - 28.0 (-26.0)
-     - 28.7 (-25.3)
-     - 39.8 (-14.2)
-     - 46.0 (-8.0)
-     - 54.0
-   * - r012 partition
+   * - r015 partition
      - 55.4 (+35.5)
      - 22.3 (+2.4)
      - 10.8 (-9.1)
      - 11.5 (-8.4)
      - 19.9
-   * - r012 top
-     - 47.2 (+4.2)
-     - 16.8 (-26.2)
-     - 24.5 (-18.5)
-     - 33.3 (-9.7)
-     - 43.0
-   * - r014 top
-     - 45.5 (+2.1)
-     - 33.6 (-9.8)
-     - 29.8 (-13.6)
-     - 32.8 (-10.6)
-     - 43.4
-   * - largest loss, r004 to r010
-     - 22.1 (r006 partition)
-     - 8.1 (r009 partition)
-     - -8.2 (r010 partition)
-     - -5.5 (r004 partition)
-     -
+   * - r015 top
+     - 45.5 (+8.0)
+     - 33.6 (-3.9)
+     - 14.0 (-23.5)
+     - 25.3 (-12.2)
+     - 37.5
 
-Worst setup slack of each stage in ps, with its loss to sign-off in brackets (a negative loss is a gain).
+Slack of the 200 endpoints worst at sign-off, at the end of each stage, in ps, with the loss to sign-off in brackets (a negative loss is a gain).
+The partition's layout is r012's, rebuilt unchanged.
 
-The placement margin is the largest, because the clock tree and the hold buffers come after it, and the partition lost up to 22.1 ps from placement to sign-off (r006).
-The clock tree's margin is positive, because the partition lost up to 8.1 ps from the tree to sign-off (r009), even though the later stages repair again.
-The global route and detailed route margins are below zero, because every run gained at least 8.2 ps from global route to sign-off and at least 5.5 ps from detailed route to sign-off.
-The first gain comes from the global routes' length, which reads 8.7% more wire capacitance than extraction (Correlation note, section Global-route slack), and the second from sign-off's own extraction and timing of the final database, which read at least 5.5 ps better than the flow's on every run.
-The margins are derived again from each new run that reaches sign-off, and the run record says whether they changed.
-r012 and r014 keep every margin but placement's, whose derivation would rise to +40 ps on r012's partition, where placement repaired up to its own margin and ended at 55.4 ps, and the clock tree and hold buffers took back 35.5 ps.
-Raising the repair target changes both layouts, so +25 ps stands until the next layout change, and the rule for that stage is open.
+The placement margin is the largest, because the clock tree and its hold repair come after it and the partition lost 35.5 ps from placement to sign-off.
+The global route and detailed route margins are below zero, because both levels gain from global route to sign-off, from the global routes' length, which reads more wire capacitance than extraction (Correlation note, section Global-route slack), and from sign-off's own extraction and timing.
+The records of r004 to r014 give the losses under the old rule and flow.
 
 Checking a placed layout
 ------------------------

@@ -286,8 +286,12 @@ Budgets
    * - cells
      - 36,000 per partition and 32,000 in the top's own logic, counted at the first synthesis
 
+The plan's 320,000 instances are these estimates, 8 x 36,000 + 32,000.
+The first synthesis of both levels (r000) gave 19,393 cells in the partition and 63,775 in the top's own logic, so the corrected plan is 8 x 19,393 + 63,775 = 218,919 cells at synthesis.
+Release 1.1 places 265,206 standard cells flat (8 x 22,353 and 86,382 in the top's own logic), 286,130 with taps, plus the 32 SRAMs.
+
 Each flow stage carries a written setup margin that the signed run must meet.
-The margins are derived from the first runs and are given in the flow page.
+The margins are derived from the endpoints that are critical at sign-off, over the runs of the current flow, and are given in the flow page with the repairs' own aims.
 
 RTL freeze
 ----------
