@@ -1,7 +1,7 @@
 Correlation note
 ================
 
-On the final layouts of Bhilai-SpMV (run r014, whose partition is r012's layout), the flow's layer resistance and capacitance agree with sign-off's extraction within 2.8%, and every stage of both levels meets its written setup margin.
+On the final layouts of Bhilai-SpMV (run r015 of release 1.1, whose partition is r012's layout), the flow's layer resistance and capacitance agree with sign-off's extraction within 2.8%, and every stage of both levels meets its written setup margin.
 Post-global-route slack misses its 30 ps target on 3 of the partition's 557 worst endpoints, after three attempts.
 The methods are described in Own checks (section Parasitic correlation) and in Implementation flow (section Stage margins).
 
@@ -245,36 +245,43 @@ The miss stays listed in ``signoff/pending``, with the figures of the signed lay
 Stage margins
 -------------
 
-Each stage's worst setup slack at SS on the final layouts (partition r012, top r014), against the margin that Implementation flow derives for it:
+Each stage's worst setup slack at SS on the final layouts (partition r012, top r015), against the margin that Implementation flow derives for it from the endpoints that are critical at sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
+     - repair aim
      - margin
      - partition WNS
      - top WNS
    * - placement
      - +25 ps
+     - +40 ps
      - 55.4 ps
      - 45.5 ps
    * - clock tree
      - +10 ps
+     - +5 ps
      - 22.3 ps
      - 33.6 ps
    * - global route
+     -
      - -5 ps
      - 10.8 ps
-     - 29.8 ps
+     - 14.0 ps
    * - detailed route and ECO
+     -
      - -5 ps
      - 11.5 ps
-     - 32.8 ps
+     - 25.3 ps
    * - sign-off
+     -
      - 0 ps
-     - 19.9 ps
-     - 43.4 ps
+     - +19.9 ps
+     - +37.5 ps
 
-Hold slack at FF was 7.3 ps or more at every stage after the clock tree, at both levels, and at sign-off 9.5 ps in the partition and 9.4 ps at the top.
+Hold slack at FF was 3.7 ps or more at every stage after the clock tree, at both levels, and at sign-off +9.5 ps in the partition and +3.6 ps at the top.
 The stage figures come from the stage reports of the flow (``setup margin ... met by``), and the sign-off figures from the whole sign-off run of each level in ``make signoff``.
-With r012 added, the derivation keeps every margin but placement's, where the partition lost 35.5 ps to sign-off; the r012 record says why that figure is not taken as the new margin yet. r014's top lost 2.1 ps from placement and gained at every later stage, so it changes no margin.
+The margins come from ``scripts/stage_margins`` on both levels of r015, whose largest losses to sign-off were the partition's 35.5 ps from placement and 2.4 ps from the clock tree.
+Since release 1.1 the repairs aim for fixed figures of their own, so a new margin changes no layout.
