@@ -66,3 +66,13 @@ r014,spmv_top,grt,29.8,0,10.1,0,,82985,runs/r014_top_grid.rst
 r014,spmv_top,route,32.8,0,7.3,,0,82985,runs/r014_top_grid.rst
 r014,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r014_top_grid.rst
 r014,spmv_top,signoff,43.4,0,9.4,,0,82985,runs/r014_top_grid.rst
+r015,spmv_part,place,55.4,0,,,,4886,runs/r015_buffer_recovery.rst
+r015,spmv_part,cts,22.3,0,10.0,,,5010,runs/r015_buffer_recovery.rst
+r015,spmv_part,grt,10.8,0,10.0,0,,5030,runs/r015_buffer_recovery.rst
+r015,spmv_part,route,11.5,0,9.6,,0,5030,runs/r015_buffer_recovery.rst
+r015,spmv_top,place,45.5,0,,,,80660,runs/r015_buffer_recovery.rst
+r015,spmv_top,cts,33.6,0,10.0,,,80791,runs/r015_buffer_recovery.rst
+r015,spmv_top,grt,14.0,0,9.9,0,,81030,runs/r015_buffer_recovery.rst
+r015,spmv_top,route,25.3,0,3.7,,0,81030,runs/r015_buffer_recovery.rst
+r015,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r015_buffer_recovery.rst
+r015,spmv_top,signoff,37.5,0,3.6,,0,81030,runs/r015_buffer_recovery.rst
