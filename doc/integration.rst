@@ -7,7 +7,7 @@ An engine takes the matrix and the vector on its west edge, returns the results 
 It routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
 Measured figures in these notes name the run that made them.
-Most come from run r015 (release 1.1), the layout of the current outline, which signs off in the partition and whose top sign-off run had passed every check it had reported when this edition was written.
+Most come from run r015 (release 1.1), the layout of the current outline, which signs off at both levels.
 Its placement, clock tree and pins are those of r014 (release 1.0), and its three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
 In r010 the channels were 12.096 um wide, in a die 400.896 um wide of the same height, so the partition columns and the pins on the south edge lay up to 1.3 um further east.
 

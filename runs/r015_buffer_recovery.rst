@@ -399,18 +399,26 @@ Power
 Sign-off
 --------
 
-``make signoff`` ran once in a fresh clone of commit 1818760, with an empty build folder and an empty home folder, and had not ended when the session stopped.
-Both levels rebuilt to the layouts above (partition ``route.def`` md5 ``54ae9c21``, top ``b3b819ad``).
+``make signoff`` first ran in a fresh clone of commit 1818760, with an empty build folder and an empty home folder, and its top run had no verdict when that session stopped, after 22 checks had passed and none had failed.
+It then ran in a fresh clone of commit 9713109 (the same build inputs, documents changed only), with an empty build folder.
+Both levels rebuilt to the layouts above (partition ``route.def`` md5 ``54ae9c21``, top ``b3b819ad``), and the partition's whole run passed.
+The top's whole run was stopped after 39 minutes by the kernel's out-of-memory killer (its sign-off process held 16.6 GB), because the project's own checks and the top's release bars ran beside it; the own checks that ``make signoff`` started next were stopped, since the same checks had already run on the same build.
+``make release-top`` then ran the top's whole run again in the same clone, beside the release bars alone, and it passed:
 
 .. code-block:: text
 
    SIGNOFF PASS spmv_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS  slack        48 of 48 items passed, 4289 s
-   PASS  power        4 of 4 items passed, 8686 s
+   PASS  slack        48 of 48 items passed, 3363 s
+   PASS  power        4 of 4 items passed, 7037 s
            note: each spmv_part counts with the 42.57 mW of its own run
-   PASS  ir           2 of 2 items passed, 9399 s
+   PASS  exceptions   3 of 3 items passed, 10317 s
+   PASS  ir           2 of 2 items passed, 10581 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS spmv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's whole run had passed 22 checks and failed none when the session ended, at about 3 h 45 min, while it ran the exception audit of the shift mode (``timing/shift/SS/audit.tcl``) and had the routing, constraint, clock and SDC checks still to report; it had no verdict.
+The top's run took 3 h 5 min, most of it in the exception audits of the two modes at SS, which run on one thread each.
+Both whole runs wrote their figures to ``runs/signoff.csv``.
+The logs are in ``doc/signoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -435,12 +443,47 @@ The top's whole run had passed 22 checks and failed none when the session ended,
      - 0.41% and 0.33% of 0.75%
      - 1.81% and 1.52% of 2.25%
      - 1.81% and 1.52% of 2.25%
+   * - cell area of the level's own cells
+     - 3,858 um2
+     - 15,447 um2
+     - 13,492 um2
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 99.7% and 99.4%
+     - 99.7% and 99.4%
+   * - mutants caught, all and control
+     - 96.7% and 80%
+     - 93.3% and 90%
+     - 93.3% and 90%
 
 The top's worst setup endpoint at sign-off is ``u_dispatch.sent_last[17]``, inside the spine, and its hold at FF is set by the stream inputs, as on the global routes.
-``signoff run --release`` passed in the partition (29 checks, ``record`` among them) on the same build.
-The top's release bars were started beside its whole run and stopped after 40 minutes, because at 2 to 3 jobs they take about four hours and would not have ended within the session; they are still to be run on this build.
+``signoff lock`` passes in the same clone.
 
-The project's own checks ran in the same clone on its build, started by hand beside the top's whole run with the targets that ``make signoff`` runs after it (``release-scripts`` and ``release-layout``):
+Release bars
+------------
+
+``signoff run --release`` passed in the partition on the same build (29 checks, ``record`` among them), with its output in ``build/signoff/bars/spmv_part``.
+At the top it was started right after the partition's whole run, with its output in ``build/signoff/bars/spmv_top``, and failed two checks after 3 h 21 min:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail spmv_part: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 29.501, recorded as 373.4 (within 7.47)
+   SIGNOFF FAIL spmv_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the design passed.
+A top run looks for the partition's own run in ``build/signoff/*/`` and in the folders beside its own output folder.
+The partition's whole run lay two levels down (``build/signoff/release/spmv_part``), where the top's whole run finds it beside its own folder, and the partition's release run had not yet been started in ``build/signoff/bars/``.
+The top's release run therefore took its power without the partitions' (29.5 mW, where the whole run measures 370.1 mW), and did not take up the partition's release run that passed beside it later, so ``levels`` failed too.
+A run of the ``levels`` check alone, once the partition's release run had passed, passes with its output beside it and fails with its output elsewhere.
+``make release-bars`` now runs the partition's release run first and the top's beside it.
+The top's release run was not repeated, since it takes over three hours and would not have ended within the session.
+
+While that run was going, the top's ``placement`` and ``size`` checks were run alone with ``--record``, to renew the cell area in ``runs/signoff.csv`` ahead of its ``record`` check; the whole run has since written every figure of the file.
+
+The project's own checks ran in the same clone on its build, started beside the first top run with the targets that ``make signoff`` runs after it (``release-scripts`` and ``release-layout``), and the figures below are that run's, the same as those of the clone of 1818760:
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +509,12 @@ The project's own checks ran in the same clone on its build, started by hand bes
    * - layout and flow
      - PASS, utilization 59.5% and 62.6%, every stage margin met at both levels, no wiring fault
 
-They took 57 minutes.
+They took 47 minutes.
 
 Hand-off
 --------
 
-``make handoff``, ``make handoff-checks`` and ``make compare-views`` ran in the working build, whose route DEFs are bit for bit those of the clean clone (md5 ``54ae9c21`` and ``b3b819ad``).
+``make handoff``, ``make handoff-checks`` and ``make compare-views`` ran in the same clone on the signed build.
 Every view of both levels was written, the resolved constraints gave the same port slacks as the originals at both levels and in both modes (5,982 port checks at the top, 948 in the partition, within 0 ps), and each Liberty view lay within 2 ps of its layout at SS, TT and FF (3,988 port checks at the top, 632 in the partition).
 The comparison with 1.0's hand-off is in section Edges and interface.
 
@@ -481,4 +524,4 @@ Not checked
 The cure's rule for data nets was dropped on the evidence that no check, no part of the specification and no sound practice that this project applies asks for 71 ps on data, and that crosstalk is analysed by nothing on this machine.
 The +25 ps setup reserve at sign-off stands for coupling instead.
 No layout picture of the new buffers was drawn, because the placement and its picture are those of r014; pictures of the spine at global route were tried and showed no visible difference.
-The top's release bars were not run to the end.
+The top's release bars did not pass, and were not run again (section Release bars).

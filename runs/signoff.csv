@@ -17,16 +17,16 @@ spmv_top,bench_idle_start_ns,3031
 spmv_top,bench_load_end_ns,2081
 spmv_top,bench_load_start_ns,427
 spmv_top,bench_sustained_nz_per_cycle,13.5
-spmv_top,cell_area_um2,15446.6
+spmv_top,cell_area_um2,13491.6
 spmv_top,core_area_um2,128905
 spmv_top,die_area_um2,129686
 spmv_top,excepted_endpoints,584
 spmv_top,exceptions,12
-spmv_top,hold_slack_ns,0.009427
+spmv_top,hold_slack_ns,0.003591
 spmv_top,max_delays_ns,26.818
 spmv_top,period_ns,0.909
-spmv_top,power_mw,373.404
-spmv_top,setup_slack_ns,0.043433
+spmv_top,power_mw,370.096
+spmv_top,setup_slack_ns,0.037495
 spmv_top,synth_cells,63835
 spmv_top,timed_endpoints,72602
-spmv_top,wire_length_um,1.1366e+06
+spmv_top,wire_length_um,1.11419e+06

@@ -3,7 +3,7 @@
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS := 12
 
-.PHONY: signoff release-part release-top release-scripts release-layout ci cases cases-check model-check part-bench top-bench part-mutants top-mutants part-function top-function model model-fault
+.PHONY: signoff release-bars bars-part bars-top release-part release-top release-scripts release-layout ci cases cases-check model-check part-bench top-bench part-mutants top-mutants part-function top-function model model-fault
 
 # Run the README's test command
 ci:
@@ -52,6 +52,19 @@ release-part:
 
 release-top:
 	signoff run signoff/spmv_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/release/spmv_top
+
+# Run the release bars on the signed build, the partition first.
+# The top's levels check looks for the partition's run beside its own output folder, so both share one folder.
+release-bars:
+	$(MAKE) bars-part
+	$(MAKE) bars-top
+
+bars-part:
+	signoff run signoff/spmv_part.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bars/spmv_part
+
+bars-top:
+	@test -f $(SIGNOFF_OUT)/bars/spmv_part/report.json || { echo "bars-top: run make bars-part first"; exit 1; }
+	signoff run signoff/spmv_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bars/spmv_top
 
 release-scripts:
 	$(MAKE) check-reset-x check-scan check-slvt check-control-edges check-idle-power check-leakage check-flat-timing check-rc CHECK_LAYOUT=route
