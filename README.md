@@ -88,6 +88,8 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 | `make model` | the Murphi models of the partition loop and the links (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
+Run `make release-bars` once `make signoff` has ended: a top sign-off run holds up to 17 GB, and two of them beside the own checks ran out of a 47 GB machine in r015.
+
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys, Verilator, Python 3 with NumPy, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst).
 `build/` may be a link to a cache folder; every result rebuilds from the committed files.
 
