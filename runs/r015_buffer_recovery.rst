@@ -518,6 +518,11 @@ Hand-off
 Every view of both levels was written, the resolved constraints gave the same port slacks as the originals at both levels and in both modes (5,982 port checks at the top, 948 in the partition, within 0 ps), and each Liberty view lay within 2 ps of its layout at SS, TT and FF (3,988 port checks at the top, 632 in the partition).
 The comparison with 1.0's hand-off is in section Edges and interface.
 
+CI
+--
+
+A rehearsal of CI on commit dc1e201, in a clean clone with an empty home folder, passed: 12 passed, 0 failed, in 24.1 minutes.
+
 Not checked
 -----------
 

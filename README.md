@@ -54,7 +54,7 @@ Closed for release 1.1:
 - The stage margins are derived from the endpoints critical at sign-off and kept apart from the repairs' aims, so that the derivation no longer feeds itself (flow page, section Stage margins).
 - The engine's interface is unchanged against release 1.0: `make compare-views` finds every LEF pin and shape the same, the Liberty clock arcs within 1.1 ps and the insertion delays within 0.5 ps (release note).
 - The ECO stage routes again every top net with a wiring fault (one clock leaf loop in r015).
-- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 36.6 minutes, on commit 1818760 and with a sign-off run beside it on the same machine (control-net check included).
+- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 24.1 minutes, on commit dc1e201 (control-net check included).
 
 Open:
 - The top's release bars (`make bars-top`) must pass on this build. Their run in r015 passed every design check but failed `levels` and `record`, because it started before the partition's own release run existed beside its output folder, so it found no partition run and took the top's power without the partitions' (29.5 mW, where the whole run measures 370.1 mW) (run record r015, section Sign-off). `make release-bars` now runs the two in order; at the top it takes about 3.5 hours.
