@@ -57,7 +57,7 @@ Closed for release 1.1:
 - CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 24.1 minutes, on commit dc1e201 (control-net check included).
 
 Open:
-- The top's release bars (`make bars-top`) must pass on this build. Their run in r015 passed every design check but failed `levels` and `record`, because it started before the partition's own release run existed beside its output folder, so it found no partition run and took the top's power without the partitions' (29.5 mW, where the whole run measures 370.1 mW) (run record r015, section Sign-off). `make release-bars` now runs the two in order; at the top it takes about 3.5 hours.
+- The top's release bars (`make bars-top`) must pass on this build. Their run in r015 passed every design check but failed `levels` and `record`, because it started before the partition's own release run existed beside its output folder, so it found no partition run and took the top's power without the partitions', 29.5 mW where the whole run measures 370.1 mW (run record r015, section Release bars). `make release-bars` now runs the two in order; at the top it takes about 3.5 hours.
 - Crosstalk is not analysed by anything on this machine. The data nets beside the partitions no longer get the router's 71 ps edges, and the top keeps its sign-off setup slack of +37.5 ps as a reserve for coupling.
 - Post-global-route slack correlation on the partition (in `signoff/pending`), unchanged from 1.0 because the partition is unchanged: 3 of 557 endpoints, all on the input queue's read multiplexer, whose nets extract well below the layer mean capacitance per um (correlation note).
 - Hold at FF is thinner than in 1.0 (top +3.6 ps at sign-off, +3.8 ps flat, against +9.4 and +7.3 ps), because hold repair no longer pads ends that meet the margin and the ends nearest it lose up to 6 ps to extraction.
