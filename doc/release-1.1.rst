@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of Bhilai-SpMV is the engine at commit 9713109, signed off at both levels by run r015: one ``make signoff`` from a clean checkout of that commit, with an empty build folder.
 The layouts are those that commit 1818760 builds, since the commits between them change documents only.
-The release is declared once the top's release bars pass on the same build (section Sign-off).
+``signoff run --release`` passes at both levels on a clean build of commit 236c9f6, whose layouts are r015's DEFs exactly (section Sign-off).
 It is for the same chip as release 1.0 (commit 0080a34, run r014) and can take its place: the RTL, the constraints, the partition's layout, the top's placement and clock tree, and every pin and budget of the engine are those of 1.0.
 Release 1.0 stays buildable from its own commit with ``make signoff``.
 
@@ -87,18 +87,18 @@ Sign-off
      - setup and hold slack
      - static IR drop, VDD and VSS
    * - ``spmv_part``
-     - SIGNOFF PASS, and the release bars pass
+     - SIGNOFF PASS, and the release bars pass (29 checks)
      - +19.9 ps, +9.5 ps
      - 0.41% and 0.33% (share 0.75%)
    * - ``spmv_top``
-     - SIGNOFF PASS, the release bars still to pass
+     - SIGNOFF PASS, and the release bars pass (30 checks)
      - +37.5 ps, +3.6 ps
      - 1.81% and 1.52% (share 2.25%)
 
-``signoff run --release`` on the same build gives SIGNOFF PASS in the partition (29 checks, ``record`` among them), and ``signoff lock`` passes.
-At the top it passed every check of the design and failed ``levels`` and ``record``, because it was started before the partition's release run, which it looks for beside its own output folder, existed there, so it took the top's power without the partitions' (29.5 mW, where the whole run measures 370.1 mW; run record r015).
-``make release-bars`` runs the two in order, and the top's run must pass before the release is declared.
-The project's own checks pass on the same build, except the correlation miss below, which is unchanged from 1.0: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing across both levels (setup +11.6 ps, hold +3.8 ps at FF), and the layout and flow checks.
+``make release-bars`` ran ``signoff run --release`` on a clean build of commit 236c9f6, whose partition and top ``route.def`` are those of r015 (md5 54ae9c21 and b3b819ad), the partition first and the top's run beside it.
+It gives SIGNOFF PASS in the partition (29 checks) and at the top (30 checks, ``levels`` and ``record`` among them, each partition counted at the 42.57 mW of its own run), and ``signoff lock`` passes.
+An earlier release run at the top, started before the partition's release run existed beside its output folder, had failed ``levels`` and ``record`` for that reason alone (run record r015).
+The project's own checks pass on r015's build, except the correlation miss below, which is unchanged from 1.0: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing across both levels (setup +11.6 ps, hold +3.8 ps at FF), and the layout and flow checks.
 The run is described in run record r015.
 
 Open items

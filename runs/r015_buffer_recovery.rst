@@ -479,7 +479,20 @@ The partition's whole run lay two levels down (``build/signoff/release/spmv_part
 The top's release run therefore took its power without the partitions' (29.5 mW, where the whole run measures 370.1 mW), and did not take up the partition's release run that passed beside it later, so ``levels`` failed too.
 A run of the ``levels`` check alone, once the partition's release run had passed, passes with its output beside it and fails with its output elsewhere.
 ``make release-bars`` now runs the partition's release run first and the top's beside it.
-The top's release run was not repeated, since it takes over three hours and would not have ended within the session.
+The release bars were then run again with ``make release-bars`` in a fresh clone of commit 236c9f6, with an empty build folder.
+Its ``make clean-flow part-gds part-views top-gds`` rebuilt both layouts to r015's DEFs (``route.def`` md5 54ae9c21 in the partition and b3b819ad at the top), and the partition's release run passed again (29 checks) in ``build/signoff/bars/spmv_part`` before the top's was started beside it.
+The top's release run passed after 2 h 56 min:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 2830 s
+           note: each spmv_part counts with the 42.57 mW of its own run
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS spmv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the whole run in ``runs/signoff.csv`` (power 370.1 mW, cell area 13,492 um2, setup +37.5 ps, hold +3.6 ps), and ``signoff lock`` passes in that clone.
+The logs of both release runs are in ``doc/signoff/``.
 
 While that run was going, the top's ``placement`` and ``size`` checks were run alone with ``--record``, to renew the cell area in ``runs/signoff.csv`` ahead of its ``record`` check; the whole run has since written every figure of the file.
 
@@ -522,6 +535,7 @@ CI
 --
 
 A rehearsal of CI on commit dc1e201, in a clean clone with an empty home folder, passed: 12 passed, 0 failed, in 24.1 minutes.
+A second rehearsal on commit 236c9f6, run beside the partition's release run, passed the same 12 steps in 25.7 minutes.
 
 Not checked
 -----------

@@ -7,7 +7,7 @@ Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in
 
 ![spmv_top placed: partitions in two rows of four around the spine](doc/images/spmv_top.png)
 
-**Release 1.1, signed off at both levels, with the top's release bars still to pass.** One `make signoff` from a clean checkout of commit 9713109 (run r015) gives SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed post-global-route correlation miss. `signoff run --release` passes in the partition; at the top it failed on the run's order, not on the design, and must run again (see Open), so release 1.1 is not declared yet and 1.0 (commit 0080a34) stays the released engine. Release 1.1 recovers the top's repair buffers: the top's own cells take 13,492 um2 in place of 15,447 um2, with the engine's outline, pins, port budgets, clock tree and insertion delays as in 1.0. The release note is [doc/release-1.1.rst](doc/release-1.1.rst).
+**Release 1.1, signed off at both levels.** One `make signoff` from a clean checkout of commit 9713109 (run r015) gives SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed post-global-route correlation miss. `signoff run --release` passes at both levels (29 checks in the partition, 30 at the top), run with `make release-bars` on a clean build of commit 236c9f6, whose layouts are r015's DEFs exactly. Release 1.1 recovers the top's repair buffers: the top's own cells take 13,492 um2 in place of 15,447 um2, with the engine's outline, pins, port budgets, clock tree and insertion delays as in 1.0. The release note is [doc/release-1.1.rst](doc/release-1.1.rst).
 
 ## Targets and results
 
@@ -47,17 +47,17 @@ The requirements plan about 320,000 placed instances, which is 8 partitions of 3
 The RTL is frozen (see the specification's RTL freeze section), and both levels go from RTL to GDS with `make gds` in about five minutes.
 
 Closed for release 1.1:
-- Both levels sign off in one `make signoff` from a clean checkout of commit 9713109: SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), the top's run made again with `make release-top` in the same clone after the kernel had stopped the first for lack of memory. `signoff run --release` passes in the partition on the same build (29 checks, `record` among them), and `signoff lock` passes.
+- Both levels sign off in one `make signoff` from a clean checkout of commit 9713109: SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), the top's run made again with `make release-top` in the same clone after the kernel had stopped the first for lack of memory. `signoff lock` passes.
+- The release bars pass at both levels: `make release-bars` on a clean build of commit 236c9f6 (partition and top `route.def` md5 54ae9c21 and b3b819ad, the same as r015's) gives SIGNOFF PASS with `--release` at `spmv_part` (29 checks) and at `spmv_top` (30 checks, `levels` and `record` among them), the top's run in 2 h 56 min (run record r015, section Release bars).
 - Every own check passes on that build, but the listed correlation miss: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing, and the layout and flow checks.
 - The router's cure of nets beside the partitions runs on the control nets alone; data nets keep the library's 320 ps, measured at the partition pins at 241.6 ps worst and 83.8 ps median at SS (flow page, section Edges beside the partitions). Every control net is sized for 60 ps on global routes and checked at 71 ps on the routed layout by `make check-control-edges`, in CI and in `make signoff`.
 - Stream and bus input bits are padded for hold ahead of their fan-out, and hold repair pads only ends that miss the 10 ps margin: 7,174 hold buffers at the top in place of 13,208. The top's SLVT share falls from 7.6% to 4.9%, and its leakage by 38% at SS.
 - The stage margins are derived from the endpoints critical at sign-off and kept apart from the repairs' aims, so that the derivation no longer feeds itself (flow page, section Stage margins).
 - The engine's interface is unchanged against release 1.0: `make compare-views` finds every LEF pin and shape the same, the Liberty clock arcs within 1.1 ps and the insertion delays within 0.5 ps (release note).
 - The ECO stage routes again every top net with a wiring fault (one clock leaf loop in r015).
-- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 24.1 minutes, on commit dc1e201 (control-net check included).
+- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 25.7 minutes, on commit 236c9f6 (control-net check included).
 
 Open:
-- The top's release bars (`make bars-top`) must pass on this build. Their run in r015 passed every design check but failed `levels` and `record`, because it started before the partition's own release run existed beside its output folder, so it found no partition run and took the top's power without the partitions', 29.5 mW where the whole run measures 370.1 mW (run record r015, section Release bars). `make release-bars` now runs the two in order; at the top it takes about 3.5 hours.
 - Crosstalk is not analysed by anything on this machine. The data nets beside the partitions no longer get the router's 71 ps edges, and the top keeps its sign-off setup slack of +37.5 ps as a reserve for coupling.
 - Post-global-route slack correlation on the partition (in `signoff/pending`), unchanged from 1.0 because the partition is unchanged: 3 of 557 endpoints, all on the input queue's read multiplexer, whose nets extract well below the layer mean capacitance per um (correlation note).
 - Hold at FF is thinner than in 1.0 (top +3.6 ps at sign-off, +3.8 ps flat, against +9.4 and +7.3 ps), because hold repair no longer pads ends that meet the margin and the ends nearest it lose up to 6 ps to extraction.
@@ -69,8 +69,8 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
 | release | commit | run | what changed |
 |---|---|---|---|
-| 1.1 (the top's release bars still to pass) | 9713109 | r015 | the top's repair buffers recovered, with the same interface; SIGNOFF PASS at both levels with `make signoff` from its commit |
-| 1.0 | 0080a34 | r014 | first signed release; still buildable and signed with `make signoff` from its commit |
+| 1.1 | 9713109 | r015 | the top's repair buffers recovered, with the same interface; SIGNOFF PASS at both levels with `make signoff` from its commit, and the release bars passing on the same layouts |
+| 1.0 | 0080a34 | r014 | first signed release; still buildable and signed with `make signoff` from its commit; superseded by 1.1 |
 
 ## Using the repository
 
