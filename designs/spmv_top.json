@@ -76,7 +76,13 @@
       "+test=ahb +case=errors +seed=8",
       "+test=reset_core +case=r7_limits,r10_pattern,smoke +seed=9",
       "+test=reset_fabric +case=smoke,r10_pattern +seed=10",
-      "+test=reset_both +case=smoke,r10_pattern +seed=11"
+      "+test=reset_both +case=smoke,r10_pattern +seed=11",
+      "+test=crossing +case=frozen_status,clock_stopped +seed=13",
+      "+test=crossing +case=pending_request +seed=14",
+      "+test=crossing +case=vec_after_clear +seed=15",
+      "+test=crossing +case=config_writes +seed=16",
+      "+test=crossing +case=status_clears +seed=17",
+      "+test=crossing +case=first_copy +seed=18"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,7 +52,9 @@ module spmv_tb_ahb_master (
   logic [31:0] result_rdata [SLOTS];
   logic        result_resp [SLOTS];
   int          result_waits [SLOTS];
+  realtime     result_time [SLOTS];
   bit          aborted = 0;
+  bit          timed_out = 0;
   bit          running = 0;
   int          transfers_done = 0;
 
@@ -156,6 +158,7 @@ module spmv_tb_ahb_master (
     result_rdata[index] = hrdata;
     result_resp[index] = hresp;
     result_waits[index] = waits;
+    result_time[index] = $realtime;
     transfers_done++;
     if (!list_sel[index]) begin
       return;
@@ -243,6 +246,7 @@ module spmv_tb_ahb_master (
           if (waits > 2000) begin
             fail($sformatf("%s: no response after 2000 wait states", describe(data)));
             aborted = 1;
+            timed_out = 1;
             break;
           end
         end

@@ -197,6 +197,7 @@ module spmv_top_tb;
 
   // clocks
   bit clk_stopped = 0;
+  bit hclk_stopped = 0;
 
   initial begin
     int total_ps;
@@ -227,6 +228,21 @@ module spmv_top_tb;
       #(HCLK_HALF);
       hclk = 1'b0;
       #(HCLK_HALF);
+
+      // stop low, restart after a full low half
+      if (hclk_stopped) begin
+        wait (!hclk_stopped);
+        #(HCLK_HALF);
+      end
+    end
+  end
+
+  // time of the last drain beat taken
+  realtime last_drain_at = 0;
+
+  always @(posedge clk) begin
+    if (dr_valid === 1'b1 && dr_ready === 1'b1 && dr_last === 1'b1) begin
+      last_drain_at = $realtime;
     end
   end
 
@@ -1526,6 +1542,484 @@ module spmv_top_tb;
     run_job(clean, 1);
   endtask
 
+  // status crossing
+  localparam int DRAIN_LEAD = 30;
+  localparam int STATUS_READS = 64;
+  localparam int FIRST_COPY_READS = 100;
+
+  // oldest core state that a status read may return, 16 hclk plus 8 clk cycles
+  function automatic real status_age_limit();
+    return 16.0 * 2.0 * HCLK_HALF + 8.0 * clk_period_ns;
+  endfunction
+
+  // end a crossing run at the first transfer that never completes
+  always @(posedge u_ahb.timed_out) begin
+    if (test_name == "crossing") begin
+      finish_run();
+    end
+  end
+
+  task automatic stop_hclk();
+    hclk_stopped = 1;
+    wait (hclk == 1'b0);
+    $display("[%t] hclk stopped", $realtime);
+  endtask
+
+  task automatic start_hclk();
+    hclk_stopped = 0;
+    $display("[%t] hclk restarted", $realtime);
+  endtask
+
+  task automatic wait_nz_ready(input int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (nz_ready === 1'b1) begin
+        return;
+      end
+    end
+    fail($sformatf("nz_ready still low after %0d clk cycles", limit));
+  endtask
+
+  task automatic wait_drain_start();
+    for (int i = 0; i < 5000; i++) begin
+      @(posedge clk);
+      if (dr_valid === 1'b1) begin
+        return;
+      end
+    end
+    fail("no drain beat offered within 5000 clk cycles");
+  endtask
+
+  // empty table of built jobs with x[c] = c + 1
+  function automatic void begin_built_case(input string name);
+    case_name = name;
+    where = name;
+    jobs_in_case = 0;
+    built_nz = 0;
+    built_vec = 0;
+    built_dr = 0;
+    for (int c = 0; c < 64; c++) begin
+      built_x[c] = single_of_integer(c + 1);
+    end
+  endfunction
+
+  // one-beat job: lanes dropped for ROW from drop_row up, then one lane on row 1
+  function automatic int build_drop_job(input int rows, input int cols, input int drops, input int drop_row,
+                                        input int column);
+    int job;
+    job = jobs_in_case;
+    begin_built_job(rows, cols);
+    for (int i = 0; i < drops; i++) begin
+      put_lane(i, drop_row + i, i, single_of_integer(2));
+    end
+    put_lane(drops, 1, column, single_of_integer(3));
+    push_beat(1'b1);
+    end_built_job();
+    job_error[job] = (drops > 0) ? ERROR_ROW : 4'b0000;
+    job_dropped[job] = 32'(drops);
+    return job;
+  endfunction
+
+  task automatic check_counts(input logic [3:0] error_bits, input logic [31:0] dropped, input string name);
+    u_ahb.read_check(ADDR_DROPPED, dropped, 32'hFFFF_FFFF, {name, ": DROPPED"});
+    u_ahb.read_check(ADDR_JOBS, 32'(jobs_expected), 32'hFFFF_FFFF, {name, ": JOBS"});
+    u_ahb.read_check(ADDR_ERROR, {28'h0, error_bits}, 32'hFFFF_FFFF, {name, ": ERROR"});
+  endtask
+
+  // rst_n with no hclk edge inside it: hclk stops before rst_n falls and restarts only after the
+  // core has left reset.
+  task automatic core_reset_hclk_stopped();
+    int length;
+    int alone;
+    length = CORE_RESET_CYCLES + draw(8);
+    alone = 200 + draw(201);
+    stop_hclk();
+    #(draw(800) / 1000.0 + 0.05);
+    rst_n = 1'b0;
+    core_resets++;
+    jobs_expected = 0;
+    $display("[%t] rst_n asserted for %0d cycles with hclk stopped, clk then runs alone for %0d cycles",
+             $realtime, length, alone);
+    #(length * clk_period_ns);
+    rst_n = 1'b1;
+    wait_clk(alone);
+    start_hclk();
+  endtask
+
+  // Judge status reads against the job's last drain beat and return the age of the newest read
+  // that still missed the job's end.
+  function automatic real judge_reads(input int first, input int last, input logic [31:0] jobs_after,
+                                      input logic [31:0] status_mask, input logic [31:0] status_value);
+    real limit;
+    real lag;
+    real worst;
+    bit shows;
+    bit seen;
+    int late;
+    string register;
+    limit = status_age_limit();
+    worst = 0.0;
+    seen = 0;
+    late = -1;
+    for (int k = first; k < last; k++) begin
+      lag = u_ahb.result_time[k] - last_drain_at;
+      if (u_ahb.list_addr[k] == ADDR_JOBS) begin
+        shows = u_ahb.result_rdata[k] === jobs_after;
+      end else begin
+        shows = (u_ahb.result_rdata[k] & status_mask) === status_value;
+      end
+      if (shows) begin
+        seen = 1;
+      end else if (lag > worst) begin
+        worst = lag;
+        if (lag > limit && late < 0) begin
+          late = k;
+        end
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("none of %0d status reads showed the end of the job", last - first));
+    end
+    if (late >= 0) begin
+      register = (u_ahb.list_addr[late] == ADDR_JOBS) ? "JOBS" : "STATUS";
+      fail($sformatf("%s read %08h %0.1f ns after the last drain beat, the newest stale read ends %0.1f ns after it, limit %0.1f ns",
+                     register, u_ahb.result_rdata[late], u_ahb.result_time[late] - last_drain_at, worst, limit));
+    end
+    return worst;
+  endfunction
+
+  // rst_n with hclk stopped: the status copies must restart
+  task automatic crossing_frozen_status();
+    int first;
+    int single;
+    int pair;
+    begin_built_case("frozen_status");
+    first = build_drop_job(64, 64, 10, 64, 20);
+    single = build_drop_job(64, 64, 1, 64, 20);
+    pair = build_drop_job(64, 64, 2, 64, 20);
+    set_flow(100, 100, 100);
+    u_ahb.write(ADDR_N_ROWS, 32'd63);
+    u_ahb.write(ADDR_N_COLS, 32'd63);
+
+    // The copy in flight at the stop decides the outcome, so the stop moves through a copy
+    // cycle one hclk cycle at a time.
+    for (int phase = 0; phase < 24; phase++) begin
+      run_job(first, 0);
+      where = $sformatf("frozen_status, hclk stopped %0d cycles after the job's checks", phase);
+      $display("[%t] %s", $realtime, where);
+      repeat (phase) @(posedge hclk);
+      #(draw(2500) / 1000.0);
+      core_reset_hclk_stopped();
+      wait_nz_ready(2000);
+      repeat (40) @(posedge hclk);
+      check_counts(4'b0000, 32'h0, "counts after rst_n with hclk stopped");
+
+      where = $sformatf("frozen_status, first job after rst_n in phase %0d", phase);
+      start_job(single);
+      finish_job(single);
+      if (phase == 0) begin
+        wait_clk(3000);
+        check_counts(ERROR_ROW, 32'h1, "3000 clk cycles after the first job");
+      end
+      run_job(pair, 0);
+    end
+  endtask
+
+  // hclk stops in a configuration write or a clear, then rst_n
+  task automatic crossing_pending_request();
+    int jobs [2];
+    int job;
+    string request;
+    begin_built_case("pending_request");
+    jobs[0] = build_drop_job(64, 64, 1, 64, 9);
+    jobs[1] = build_drop_job(32, 64, 1, 32, 9);
+    set_flow(100, 100, 100);
+    u_ahb.write(ADDR_N_ROWS, job_rows_m1[jobs[0]]);
+    u_ahb.write(ADDR_N_COLS, job_cols_m1[jobs[0]]);
+    job = jobs[0];
+    start_job(job);
+    finish_job(job);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int i = 0; i <= 9; i++) begin
+        request = (kind == 0) ? "N_ROWS write" : (i % 2 == 0) ? "ERROR clear" : "DROPPED clear";
+        if (i == 0) begin
+          where = $sformatf("%s, hclk stopped before the data phase, then rst_n", request);
+        end else begin
+          where = $sformatf("%s, hclk stopped in cycle %0d of the data phase, then rst_n", request, i - 1);
+        end
+        $display("[%t] %s", $realtime, where);
+        if (kind == 0) begin
+          job = jobs[(i + 1) % 2];
+        end
+        fork
+          if (kind == 0) begin
+            u_ahb.write(ADDR_N_ROWS, job_rows_m1[job]);
+          end else begin
+            u_ahb.write(i % 2 == 0 ? ADDR_ERROR : ADDR_DROPPED, 32'h0000_000F);
+          end
+          begin
+            after_hclk();
+            repeat (i) @(posedge hclk);
+            core_reset_hclk_stopped();
+          end
+        join
+        if (u_ahb.aborted) begin
+          fail("the write did not complete");
+        end
+        $display("[%t] the write completed after %0d wait states", $realtime, u_ahb.result_waits[0]);
+        wait_nz_ready(2000);
+        repeat (40) @(posedge hclk);
+        check_counts(4'b0000, 32'h0, "counts after rst_n");
+        u_ahb.read_check(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after rst_n");
+        u_ahb.read_check(ADDR_N_ROWS, job_rows_m1[job], 32'hFFFF_FFFF, "N_ROWS after rst_n");
+        u_ahb.read_check(ADDR_N_COLS, job_cols_m1[job], 32'hFFFF_FFFF, "N_COLS after rst_n");
+        start_job(job);
+        finish_job(job);
+      end
+    end
+  endtask
+
+  // clk stops, with or without a configuration write pending, then hresetn
+  task automatic crossing_clock_stopped();
+    int jobs [2];
+    int job;
+    logic [3:0] error_kept;
+    logic [31:0] dropped_kept;
+    realtime asserted_at;
+    int length;
+    begin_built_case("clock_stopped");
+    jobs[0] = build_drop_job(64, 64, 2, 64, 9);
+    jobs[1] = build_drop_job(32, 64, 3, 32, 9);
+    set_flow(100, 100, 100);
+    job = jobs[0];
+    run_job(job, 1);
+    for (int i = -12; i <= 9; i++) begin
+      if (i < 0) begin
+        where = $sformatf("clk stopped %0d cycles after the job's checks with no write, then hresetn", -1 - i);
+      end else if (i == 0) begin
+        where = "clk stopped before a write's data phase, then hresetn";
+      end else begin
+        where = $sformatf("clk stopped in cycle %0d of a write's data phase, then hresetn", i - 1);
+      end
+      $display("[%t] %s", $realtime, where);
+      error_kept = job_error[job];
+      dropped_kept = job_dropped[job];
+      length = FABRIC_RESET_CYCLES + draw(5);
+      fork
+        if (i >= 0) begin
+          u_ahb.write(ADDR_N_ROWS, 32'h0000_0FFE);
+        end
+        begin
+          after_hclk();
+          repeat (i < 0 ? -1 - i : i) @(posedge hclk);
+          clk_stopped = 1;
+          wait (clk == 1'b0);
+          $display("[%t] clk stopped", $realtime);
+          assert_fabric_reset();
+          asserted_at = $realtime;
+          $display("[%t] hresetn asserted for %0d cycles", $realtime, length);
+          release_fabric_reset(asserted_at, length);
+          repeat (20 + draw(80)) @(posedge hclk);
+          #(DRIVE_DELAY);
+          clk_stopped = 0;
+          $display("[%t] clk restarted", $realtime);
+        end
+      join
+      check_fabric_reset_values(error_kept, dropped_kept, where);
+      job = jobs[(i + 2) % 2];
+      run_job(job, 1);
+    end
+  endtask
+
+  // a VEC drop after ERROR.VEC was cleared sets it again
+  task automatic crossing_vec_after_clear();
+    int job;
+    begin_built_case("vec_after_clear");
+    built_x[40] = 32'h0;
+    job = jobs_in_case;
+    begin_built_job(64, 64);
+    put_lane(0, 0, 0, single_of_integer(3));
+    push_beat(1'b0);
+    put_lane(0, 1, 40, single_of_integer(5));
+    push_beat(1'b1);
+    end_built_job();
+    job_vec_beats[job] = 2;
+    u_vec.beats[job_vec_first[job] + 1][256] = 1'b1;
+    job_error[job] = ERROR_VEC;
+    job_dropped[job] = 32'h1;
+
+    set_flow(100, 100, 100);
+    configure(job);
+    where = "vec_after_clear, first beat and a short vector";
+    current_job = job;
+    job_aborted = 0;
+    job_start_cycle = cycle;
+    u_sink.expect_beats(job_dr_first[job], job_dr_beats[job], job_label(job));
+    u_nz.start(job_nz_first[job], 1);
+    u_vec.start(job_vec_first[job], 2);
+    for (int i = 0; i < 2000 && !(u_nz.idle() && u_vec.idle()); i++) begin
+      @(posedge clk);
+    end
+    if (!u_nz.idle() || !u_vec.idle()) begin
+      fail("first nonzero beat or the short vector not taken");
+    end
+    settle();
+    u_ahb.read_check(ADDR_ERROR, {28'h0, ERROR_VEC}, 32'hFFFF_FFFF, "ERROR after the short vector");
+    u_ahb.read_check(ADDR_DROPPED, 32'h0, 32'hFFFF_FFFF, "DROPPED after the short vector");
+    u_ahb.write(ADDR_ERROR, 32'h0000_000F);
+    settle();
+    u_ahb.read_check(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after its clear");
+
+    where = "vec_after_clear, lane beyond the short vector after the clear";
+    u_nz.start(job_nz_first[job] + 1, 1);
+    finish_job(job);
+  endtask
+
+  // configuration writes or clears during the drain, then status reads
+  task automatic crossing_write_traffic(input bit clears);
+    int job;
+    int counts [4];
+    int writes;
+    int offset;
+    int first;
+    string kind;
+    string register;
+    real lag;
+    real worst;
+    logic [11:0] address;
+    logic [31:0] jobs_after;
+    begin_built_case(clears ? "status_clears" : "config_writes");
+    job = build_drop_job(64, 64, 1, 70, 3);
+    counts = '{1, 2, 3, 12};
+    set_flow(100, 100, 100);
+    configure(job);
+    worst = 0.0;
+    kind = clears ? "clears" : "configuration writes";
+    for (int c = 0; c < (clears ? 1 : 4); c++) begin
+      for (int step = 0; step < 24; step++) begin
+        writes = clears ? 12 : counts[c];
+        offset = step / 2;
+        address = (step % 2 == 0) ? ADDR_JOBS : ADDR_STATUS;
+        register = (step % 2 == 0) ? "JOBS" : "STATUS";
+        where = $sformatf("%0d %s from %0d clk cycles into the drain, %s reads", writes, kind, offset, register);
+        clear_status();
+        job_error[job] = clears ? 4'b0000 : ERROR_ROW;
+        job_dropped[job] = clears ? 32'h0 : 32'h1;
+        start_job(job);
+        wait_drain_start();
+        wait_clk(offset);
+
+        // writes back to back, then reads back to back
+        for (int w = 0; w < writes; w++) begin
+          if (clears) begin
+            u_ahb.push(1'b1, HTRANS_NONSEQ, 1'b1, 3'd2, w % 2 == 0 ? ADDR_ERROR : ADDR_DROPPED, 32'h0000_000F,
+                       1'b0, 1'b0, 32'h0, -1, 0);
+          end else begin
+            u_ahb.push(1'b1, HTRANS_NONSEQ, 1'b1, 3'd2, w % 2 == 0 ? ADDR_N_ROWS : ADDR_N_COLS,
+                       w % 2 == 0 ? job_rows_m1[job] : job_cols_m1[job], 1'b0, 1'b0, 32'h0, -1, 0);
+          end
+        end
+        first = writes;
+        for (int r = 0; r < STATUS_READS; r++) begin
+          u_ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, address, 32'h0, 1'b0, 1'b0, 32'h0, -1, 0);
+        end
+        jobs_after = 32'(jobs_expected + 1);
+        u_ahb.execute();
+        lag = judge_reads(first, first + STATUS_READS, jobs_after, 32'h3, 32'h1);
+        $display("[%t] %s: the writes took %0.1f ns, newest stale read %0.1f ns after the last drain beat",
+                 $realtime, where, u_ahb.result_time[first - 1] - last_drain_at, lag);
+        if (lag > worst) begin
+          worst = lag;
+        end
+        finish_job(job);
+      end
+    end
+    $display("[%t] %s: worst lag %0.1f ns after the last drain beat, limit %0.1f ns", $realtime, case_name, worst,
+             status_age_limit());
+  endtask
+
+  // hresetn around the moment the only drain beat is taken
+  task automatic crossing_first_copy();
+    int job;
+    int lengths [3];
+    int length;
+    real offset;
+    real lag;
+    real worst;
+    realtime planned;
+    realtime asserted_at;
+    logic [31:0] jobs_after;
+    begin_built_case("first_copy");
+    job = build_drop_job(16, 16, 1, 100, 5);
+    lengths = '{8, 30, 68};
+    set_flow(100, 100, 100);
+    worst = 0.0;
+    for (int l = 0; l < 3; l++) begin
+      for (int step = 0; step <= 12; step++) begin
+        offset = -24.0 + 4.0 * step;
+        length = lengths[l];
+        where = $sformatf("hresetn %0.1f ns from the drain beat for %0d cycles", offset, length);
+        configure(job);
+        clear_status();
+        u_sink.ready_percent = 0;
+        start_job(job);
+        wait_drain_start();
+
+        // the sink takes the held beat DRAIN_LEAD + 2 cycles from here
+        @(posedge clk);
+        #(0.2);
+        planned = $realtime - 0.2 + (DRAIN_LEAD + 2) * clk_period_ns;
+        jobs_after = 32'(jobs_expected + 1);
+        fork
+          begin
+            wait_clk(DRAIN_LEAD);
+            #(0.2);
+            u_sink.ready_percent = 100;
+          end
+          begin
+            #(planned + offset - $realtime);
+            hresetn = 1'b0;
+            u_ahb.shared_bus = 0;
+            asserted_at = $realtime;
+            release_fabric_reset(asserted_at, length);
+
+            // reads from the first hclk cycle after the release
+            for (int r = 0; r < FIRST_COPY_READS; r++) begin
+              u_ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, r % 2 == 0 ? ADDR_STATUS : ADDR_JOBS, 32'h0,
+                         1'b0, 1'b0, 32'h0, -1, 0);
+            end
+            u_ahb.execute(1);
+          end
+        join
+        lag = judge_reads(0, FIRST_COPY_READS, jobs_after, 32'h6, 32'h4);
+        $display("[%t] %s: asserted %0.1f ns from the drain beat, newest stale read %0.1f ns after it", $realtime,
+                 where, asserted_at - last_drain_at, lag);
+        if (lag > worst) begin
+          worst = lag;
+        end
+        finish_job(job);
+      end
+    end
+    $display("[%t] %s: worst lag %0.1f ns after the drain beat, limit %0.1f ns", $realtime, case_name, worst,
+             status_age_limit());
+  endtask
+
+  task automatic test_crossing(input string names [16], input int count);
+    for (int c = 0; c < count; c++) begin
+      $display("[%t] crossing case %s", $realtime, names[c]);
+      case (names[c])
+        "frozen_status": crossing_frozen_status();
+        "pending_request": crossing_pending_request();
+        "clock_stopped": crossing_clock_stopped();
+        "vec_after_clear": crossing_vec_after_clear();
+        "config_writes": crossing_write_traffic(0);
+        "status_clears": crossing_write_traffic(1);
+        "first_copy": crossing_first_copy();
+        default: fail($sformatf("unknown crossing case %s", names[c]));
+      endcase
+    end
+  endtask
+
   // sequence of the run
   initial begin
     string names [16];
@@ -1563,6 +2057,7 @@ module spmv_top_tb;
       "reset_core": test_reset_core(names, case_count);
       "reset_fabric": test_reset_fabric(names, case_count);
       "reset_both": test_reset_both(names, case_count);
+      "crossing": test_crossing(names, case_count);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
