@@ -205,14 +205,14 @@ module spmv_pair
     end
   end
 
-  // drops and length errors
+  // drops, and vector errors from the length and from each lost lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_mask <= '0;
       vec_error <= 1'b0;
     end else begin
       drop_mask <= lost;
-      vec_error <= store & (at_last_beat ^ vec_last);
+      vec_error <= (store & (at_last_beat ^ vec_last)) | (|lost);
     end
   end
 
