@@ -13,6 +13,7 @@
     "rtl/spmv_clear.sv",
     "rtl/spmv_part.sv",
     "rtl/spmv_sync.sv",
+    "rtl/spmv_partner_sync.sv",
     "rtl/spmv_top_count.sv",
     "rtl/spmv_unpack.sv",
     "rtl/spmv_pair.sv",

@@ -18,7 +18,7 @@ module spmv_cdc
 
   output logic                  core_up,
   output logic                  channel_idle,
-  output logic                  channel_ack,
+  output logic                  channel_done,
 
   output logic                  status_fresh,
   output logic                  status_ready,
@@ -44,8 +44,8 @@ module spmv_cdc
   input  logic                  job_finished
 );
 
-  localparam int CONFIG_BITS = ROW_BITS + COL_BITS + 5;
-  localparam int STATUS_BITS = 1 + 1 + 1 + 4 + 32 + 32;
+  localparam int CONFIG_BITS = 1 + ROW_BITS + COL_BITS + 5;
+  localparam int STATUS_BITS = 1 + 1 + 1 + 1 + 4 + 32 + 32;
 
   //-------------------------------------------------------------------------
   // synchronizers
@@ -55,64 +55,79 @@ module spmv_cdc
   logic config_ack;
   logic config_req_sync;
   logic config_ack_sync;
-  logic copy_wanted;
-  logic copy_wanted_sync;
   logic status_req;
   logic status_ack;
   logic status_req_sync;
   logic status_ack_sync;
   logic fabric_up;
 
-  // Synchronizers of each side are cleared by the raw reset pin, so that they already
-  // show the other side's level when the synchronized reset of their own side ends.
-  spmv_sync u_config_req_sync (.clk(clk),  .rst_n(rst_n),   .d(config_req),  .q(config_req_sync));
-  spmv_sync u_status_ack_sync (.clk(clk),  .rst_n(rst_n),   .d(status_ack),  .q(status_ack_sync));
-  spmv_sync u_fabric_up_sync  (.clk(clk),  .rst_n(hresetn), .d(hrst_n),      .q(fabric_up));
-  spmv_sync u_config_ack_sync (.clk(hclk), .rst_n(hresetn), .d(config_ack),  .q(config_ack_sync));
-  spmv_sync u_copy_sync       (.clk(hclk), .rst_n(hresetn), .d(copy_wanted), .q(copy_wanted_sync));
-  spmv_sync u_status_req_sync (.clk(hclk), .rst_n(hresetn), .d(status_req),  .q(status_req_sync));
-  spmv_sync u_core_up_sync    (.clk(hclk), .rst_n(hresetn), .d(core_rst_n),  .q(core_up));
+  logic [CONFIG_BITS-1:0] config_payload;
+  logic [STATUS_BITS-1:0] status_payload;
+
+  spmv_sync u_config_req_sync (.clk(clk),  .d(config_req), .q(config_req_sync));
+  spmv_sync u_status_ack_sync (.clk(clk),  .d(status_ack), .q(status_ack_sync));
+  spmv_sync u_config_ack_sync (.clk(hclk), .d(config_ack), .q(config_ack_sync));
+  spmv_sync u_status_req_sync (.clk(hclk), .d(status_req), .q(status_req_sync));
+
+  spmv_partner_sync u_fabric_up_sync (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .partner_rst_n (hresetn),
+    .partner_up    (hrst_n),
+    .q             (fabric_up)
+  );
+
+  spmv_partner_sync u_core_up_sync (
+    .clk           (hclk),
+    .rst_n         (hresetn),
+    .partner_rst_n (rst_n),
+    .partner_up    (core_rst_n),
+    .q             (core_up)
+  );
+
+  // Each side runs its handshakes only while it and its partner are both out of reset. While
+  // the link is down, an initiator drops its request and a responder holds its acknowledge
+  // high, so that the next transfer starts only after both sides have returned to zero.
+  logic fabric_link;
+  logic core_link;
+
+  assign fabric_link = hrst_n & core_up;
+  assign core_link = core_rst_n & fabric_up;
 
   //-------------------------------------------------------------------------
   // fabric side: configuration requests
   //-------------------------------------------------------------------------
 
-  logic [CONFIG_BITS-1:0] config_payload;
-  logic                   payload_clears;
-  logic [3:0]             payload_clear_error;
-  logic                   payload_clear_dropped;
   logic                   expect_tag;
+  logic                   copy_tag;
+  logic                   copy_wanted_seen;
+  logic                   current;
   logic                   start_copy;
+  logic                   raise;
 
-  assign channel_idle = ~config_req & ~config_ack_sync;
-  assign channel_ack = config_req & config_ack_sync;
-  assign start_copy = channel_idle & core_up & copy_wanted_sync & ~apply_write;
-  assign payload_clear_error = config_payload[3:0];
-  assign payload_clear_dropped = config_payload[4];
-  assign payload_clears = |config_payload[4:0];
+  // A transfer is done once a status copy taken after the core applied it has arrived.
+  assign current = status_fresh & (copy_tag == expect_tag);
+  assign channel_idle = ~config_req & ~config_ack_sync & current;
+  assign channel_done = current;
+  assign start_copy = channel_idle & copy_wanted_seen & ~apply_write;
+  assign raise = fabric_link & (apply_write | start_copy);
 
-  // A request is dropped unanswered when the core enters reset, because the core
-  // fetches a full copy when it leaves reset.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!fabric_link) begin
       config_req <= 1'b0;
-      expect_tag <= 1'b0;
-      config_payload <= '0;
-    end else begin
-      if (apply_write) begin
-        config_req <= 1'b1;
-        config_payload <= {apply_rows_m1, apply_cols_m1, apply_clear_dropped, apply_clear_error};
-      end else if (start_copy) begin
-        config_req <= 1'b1;
-        config_payload <= {regs_rows_m1, regs_cols_m1, 5'b0};
-      end else if (config_req && (config_ack_sync || !core_up)) begin
-        config_req <= 1'b0;
-      end
-      if (!core_up) begin
-        expect_tag <= 1'b0;
-      end else if (channel_ack) begin
-        expect_tag <= ~expect_tag;
-      end
+    end else if (raise) begin
+      config_req <= 1'b1;
+    end else if (config_ack_sync) begin
+      config_req <= 1'b0;
+    end
+  end
+
+  // The payload changes only when a request is raised, after the core has let go of the last.
+  always_ff @(posedge hclk) begin
+    if (raise && apply_write) begin
+      config_payload <= {~expect_tag, apply_rows_m1, apply_cols_m1, apply_clear_dropped, apply_clear_error};
+    end else if (raise) begin
+      config_payload <= {~expect_tag, regs_rows_m1, regs_cols_m1, 5'b0};
     end
   end
 
@@ -120,48 +135,43 @@ module spmv_cdc
   // fabric side: status copies
   //-------------------------------------------------------------------------
 
-  logic [STATUS_BITS-1:0] status_payload;
-  logic                   snapshot_tag;
-
-  assign snapshot_tag = status_payload[STATUS_BITS-1];
-
-  // A snapshot taken before the core applied the last configuration transfer carries
-  // the old tag and is discarded, so that a cleared ERROR or DROPPED does not return.
   logic snapshot_taken;
 
-  assign snapshot_taken = status_req_sync & ~status_ack & ~channel_ack & (snapshot_tag == expect_tag);
+  assign snapshot_taken = fabric_link & status_req_sync & ~status_ack;
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      status_fresh <= 1'b0;
+    if (!fabric_link) begin
+      status_ack <= 1'b1;
+    end else if (snapshot_taken) begin
+      status_ack <= 1'b1;
+    end else if (!status_req_sync) begin
       status_ack <= 1'b0;
+    end
+  end
+
+  // Every copy is taken up. The first one after a reset of either side also gives the tag of
+  // the core's last transfer.
+  always_ff @(posedge hclk) begin
+    if (!fabric_link) begin
+      status_fresh <= 1'b0;
+      expect_tag <= 1'b0;
+      copy_tag <= 1'b0;
+      copy_wanted_seen <= 1'b0;
       status_ready <= 1'b0;
       status_busy <= 1'b0;
       status_error <= '0;
       status_dropped <= '0;
       status_jobs <= '0;
     end else begin
-      if (status_req_sync && !status_ack) begin
-        status_ack <= 1'b1;
-      end else if (!status_req_sync) begin
-        status_ack <= 1'b0;
+      if (snapshot_taken && !status_fresh) begin
+        expect_tag <= status_payload[STATUS_BITS-1];
+      end else if (raise) begin
+        expect_tag <= ~expect_tag;
       end
-      status_fresh <= core_up & (status_fresh | snapshot_taken);
-      if (!core_up) begin
-        status_ready <= 1'b0;
-        status_busy <= 1'b0;
-        status_error <= '0;
-        status_dropped <= '0;
-        status_jobs <= '0;
-      end else if (channel_ack) begin
-        if (payload_clears) begin
-          status_error <= status_error & ~payload_clear_error;
-          if (payload_clear_dropped) begin
-            status_dropped <= '0;
-          end
-        end
-      end else if (snapshot_taken) begin
-        {status_ready, status_busy, status_error, status_dropped, status_jobs} <= status_payload[STATUS_BITS-2:0];
+      if (snapshot_taken) begin
+        status_fresh <= 1'b1;
+        {copy_tag, copy_wanted_seen, status_ready, status_busy, status_error, status_dropped, status_jobs}
+          <= status_payload;
       end
     end
   end
@@ -172,32 +182,32 @@ module spmv_cdc
 
   logic       capture;
   logic       core_tag;
+  logic       copy_wanted;
   logic [3:0] clear_error;
   logic       clear_dropped;
 
-  assign capture = config_req_sync & ~config_ack & fabric_up;
+  assign capture = core_link & config_req_sync & ~config_ack;
   assign clear_error = capture ? config_payload[3:0] : '0;
   assign clear_dropped = capture & config_payload[4];
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !fabric_up) begin
-      config_ack <= 1'b0;
+    if (!core_link) begin
+      config_ack <= 1'b1;
       copy_wanted <= 1'b1;
       cfg_valid <= 1'b0;
-      core_tag <= 1'b0;
     end else if (capture) begin
       config_ack <= 1'b1;
       copy_wanted <= 1'b0;
       cfg_valid <= 1'b1;
-      core_tag <= ~core_tag;
     end else if (!config_req_sync) begin
       config_ack <= 1'b0;
     end
     if (!core_rst_n) begin
+      core_tag <= 1'b0;
       cfg_rows_m1 <= '1;
       cfg_cols_m1 <= '1;
     end else if (capture) begin
-      {cfg_rows_m1, cfg_cols_m1} <= config_payload[CONFIG_BITS-1:5];
+      {core_tag, cfg_rows_m1, cfg_cols_m1} <= config_payload[CONFIG_BITS-1:5];
     end
   end
 
@@ -247,14 +257,19 @@ module spmv_cdc
   //-------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_link) begin
       status_req <= 1'b0;
-      status_payload <= '0;
     end else if (!status_req && !status_ack_sync) begin
       status_req <= 1'b1;
-      status_payload <= {core_tag, parts_ready & cfg_valid, job_active, error_bits, dropped, jobs};
-    end else if (status_req && status_ack_sync) begin
+    end else if (status_ack_sync) begin
       status_req <= 1'b0;
+    end
+  end
+
+  // The payload changes only when a request is raised, after the fabric has let go of the last.
+  always_ff @(posedge clk) begin
+    if (core_link && !status_req && !status_ack_sync) begin
+      status_payload <= {core_tag, copy_wanted, parts_ready & cfg_valid, job_active, error_bits, dropped, jobs};
     end
   end
 

@@ -20,7 +20,7 @@ module spmv_regs
 
   input  logic                  core_up,
   input  logic                  channel_idle,
-  input  logic                  channel_ack,
+  input  logic                  channel_done,
   output logic                  apply_write,
   output logic [ROW_BITS-1:0]   apply_rows_m1,
   output logic [COL_BITS-1:0]   apply_cols_m1,
@@ -102,7 +102,7 @@ module spmv_regs
                       & (phase_word == WORD_ROWS || phase_word == WORD_COLS
                          || phase_word == WORD_ERROR || phase_word == WORD_DROPPED);
 
-  // After a fabric reset the status copies are held until the first snapshot arrives.
+  // After either reset the status copies are held until the first snapshot arrives.
   logic status_read;
 
   assign status_read = data_phase & ~phase_write & ~phase_error & phase_listed
@@ -118,7 +118,7 @@ module spmv_regs
     end else if (phase_error) begin
       finish = error_second;
     end else if (config_write) begin
-      finish = ~core_up | (applied & channel_ack);
+      finish = ~core_up | (applied & channel_done);
     end else if (status_read) begin
       finish = ~core_up | status_fresh;
     end else begin

@@ -2,7 +2,6 @@
 
 module spmv_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
@@ -10,14 +9,11 @@ module spmv_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= d;
-      stage2 <= stage1;
-    end
+  // Neither reset clears it, so that it shows the other side's level through a reset of either
+  // domain and a stopped clock.
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
   end
 
   assign q = stage2;

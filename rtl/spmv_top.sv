@@ -293,7 +293,7 @@ module spmv_top
   // configuration and status
   logic                  core_up;
   logic                  channel_idle;
-  logic                  channel_ack;
+  logic                  channel_done;
   logic                  apply_write;
   logic [ROW_BITS-1:0]   apply_rows_m1;
   logic [COL_BITS-1:0]   apply_cols_m1;
@@ -324,7 +324,7 @@ module spmv_top
     .hresp               (hresp),
     .core_up             (core_up),
     .channel_idle        (channel_idle),
-    .channel_ack         (channel_ack),
+    .channel_done        (channel_done),
     .apply_write         (apply_write),
     .apply_rows_m1       (apply_rows_m1),
     .apply_cols_m1       (apply_cols_m1),
@@ -353,7 +353,7 @@ module spmv_top
     .regs_cols_m1        (regs_cols_m1),
     .core_up             (core_up),
     .channel_idle        (channel_idle),
-    .channel_ack         (channel_ack),
+    .channel_done        (channel_done),
     .status_fresh        (status_fresh),
     .status_ready        (status_ready),
     .status_busy         (status_busy),

@@ -51,7 +51,7 @@ reason = "hresetn is released synchronously to hclk by the bus; these address-ph
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "board resets, asserted asynchronously and released through a reset synchronizer of their own domain"
+reason = "board resets, asserted asynchronously and released through a reset synchronizer of their own domain; each also clears at once the first stage of the other domain's three-stage synchronizer of its reset, and only that synchronizer's last stage reaches the other domain's logic"
 
 # AHB-Lite inputs that the slave reads by design of the interface, not by omission
 [[allow]]
@@ -59,24 +59,32 @@ what = "unread_input"
 names = ["hburst", "hmastlock", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "bursts are taken as single transfers and protection and lock are ignored; IDLE and BUSY differ only in htrans[0] and both are answered alike; no register has a writable bit above 15"
 
+# The shift mode times each reset pin against its own clock, so only the clears of the other domain's first stage cross
+[[crossing]]
+scheme = "reset"
+from = ["hresetn", "rst_n"]
+to = ["u_cdc.u_fabric_up_sync.stage0", "u_cdc.u_core_up_sync.stage0"]
+modes = ["shift"]
+reason = "each reset pin clears at once the first stage of the other domain's three-stage synchronizer of that reset, and the two stages after it bring the assertion and the release to the other clock"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_ack", "u_cdc.config_req", "u_cdc.copy_wanted", "u_cdc.status_ack", "u_cdc.status_req"]
-reason = "four-phase request and acknowledge of the configuration and status handshakes, and the core's request for a full copy"
+from = ["u_cdc.config_ack", "u_cdc.config_req", "u_cdc.status_ack", "u_cdc.status_req"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, through two-stage synchronizers that neither reset clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_fabric_reset.stage2"]
-reason = "each domain's synchronized reset tells the other side's handshake that its partner is in reset, through a synchronizer"
+reason = "each domain's synchronized reset tells the other side that its partner has left reset, through three stages in the other clock, the first cleared at once by the partner's reset pin; the other side runs its handshakes only while the last stage is high, so a reset of either side is seen at an edge of the other side's clock, even one that was stopped through the reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.status_payload"]
-to = ["u_cdc.status_busy", "u_cdc.status_dropped", "u_cdc.status_error", "u_cdc.status_fresh", "u_cdc.status_jobs", "u_cdc.status_ready"]
-reason = "status words held stable by the core from its request until the synchronized acknowledge, captured on the synchronized request"
+to = ["u_cdc.copy_tag", "u_cdc.copy_wanted_seen", "u_cdc.expect_tag", "u_cdc.status_busy", "u_cdc.status_dropped", "u_cdc.status_error", "u_cdc.status_jobs", "u_cdc.status_ready"]
+reason = "status words loaded by the core only when it raises its request, after the fabric has let go of the last one, and kept unchanged through a reset of either side; the fabric captures them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_payload"]
-to = ["u_cdc.cfg_cols_m1", "u_cdc.cfg_rows_m1", "u_cdc.dropped", "u_cdc.error_bits"]
-reason = "configuration and clear bits held stable by the fabric side from its request until the synchronized acknowledge, captured on the synchronized request"
+to = ["u_cdc.cfg_cols_m1", "u_cdc.cfg_rows_m1", "u_cdc.core_tag", "u_cdc.dropped", "u_cdc.error_bits"]
+reason = "configuration, tag and clear bits loaded by the fabric only when it raises its request, after the core has let go of the last one, and kept unchanged through a reset of either side; the core captures them on the synchronized request, with an enable that changes only at clk edges"

@@ -84,9 +84,11 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_out
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $core_period
 # The same bound from the fabric side.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $core_period
-# hresetn also clears the core's synchronizer of the fabric reset, which takes it asynchronously.
-# Its bound counts from the port, so it gets one core period beyond the port's own budget.
+# hresetn also clears the first stage of the core's synchronizer of the fabric reset, which takes it
+# asynchronously. Its bound counts from the port, so it gets one core period beyond the port's own budget.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {0.4 * $fabric_period + $core_period}]
+# rst_n clears the first stage of the fabric's synchronizer of the core reset in the same way.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] [expr {0.4 * $core_period + $fabric_period}]
 # Hold between unrelated clocks has no meaning, and the bound above already limits the spread.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # The same from the fabric side.

@@ -1,7 +1,7 @@
 # Scan insertion on the database
 
-# Replace every rising-edge flop by its scan twin, keeping name, nets and place
-proc scan_swap {scan_enable} {
+# Replace every rising-edge flop by its scan twin, keeping name, nets and place, but those that stay off the chains
+proc scan_swap {scan_enable excluded} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -9,6 +9,9 @@ proc scan_swap {scan_enable} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} continue
+        set skip 0
+        foreach pattern $excluded { if {[string match $pattern [$inst getName]]} { set skip 1 } }
+        if {$skip} continue
         set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
         if {$twin eq "NULL"} { error "no scan twin for [$master getName]" }
         set name [$inst getName]

@@ -73,7 +73,7 @@ foreach {group span patterns} $pin_groups {
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 0.144
 
 # Swap in scan flops and give every clock gate the scan enable
-scan_swap scan_en
+scan_swap scan_en $scan_excluded
 scan_gate_enables scan_en
 
 report_design_area

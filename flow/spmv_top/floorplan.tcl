@@ -179,7 +179,7 @@ foreach {group edge span layers patterns} $pin_groups {
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.144
 
 # Swap in scan flops and give every clock gate the scan enable
-scan_swap scan_en
+scan_swap scan_en $scan_excluded
 scan_gate_enables scan_en
 
 report_design_area
