@@ -109,7 +109,7 @@ Each level has one file per mode in ``constraints/LEVEL/``, in ps and fF.
      - 0
    * - ``shift.sdc``
      - every clock at 10 ns
-     - 1
+     - timed from its port
 
 Both modes carry 25 ps of setup and 8 ps of hold uncertainty, a 5% derate early and late on cells and nets, and 10% on the result banks, which have only a typical view.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
@@ -118,8 +118,10 @@ Port delays count from the mean clock arrival at the registers (``at_mean_arriva
 The partition's ports get 65% of the period outside, because the top drives each input from a register and takes each output into one, and each side of the boundary keeps at most 35%.
 The top's crossings between ``clk`` and ``hclk`` are bounded by ``set_max_delay -ignore_clock_latency`` and have no hold check, each with its reason in the file.
 
+The shift mode sets no case analysis on ``scan_en``, so its paths to the scan flops and to the clock gates' test enables are timed at 10 ns, setup at SS and hold at both corners, and the capture paths with them.
 The layout steps read ``func.sdc`` and then free ``scan_en``, so that the scan paths get hold repair and ``scan_en`` gets a buffer tree.
 Its setup, which the shift mode checks at 10 ns, is cut in the flow's session only.
+The partition's timing views keep the setup and hold arcs of its ``scan_en`` pin, so that the top's shift mode times the path into every partition as well.
 
 Floorplans
 ----------
@@ -218,7 +220,7 @@ Scan
 ----
 
 After the floorplan, every ``DFFHQN`` flop is replaced by the ``SDFH`` scan flop of the same drive and flavour, keeping its name, and every clock gate takes ``scan_en`` as its test enable.
-Flops with an asynchronous reset, which are the synchronizers and reset synchronizers, have no scan twin and stay off the chains.
+The synchronizers and reset synchronizers (instances matching ``*sync*stage*``) keep their own flops and stay off the chains.
 After a first global placement the chains are stitched by place.
 The flops of each clock are split into strips from west to east, one a chain, and each chain runs up the west half of its strip and down the east half, so that both of its ends are near the south edge.
 Each ``scan_out`` is driven by a buffer of its own.

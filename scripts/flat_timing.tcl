@@ -90,6 +90,17 @@ foreach kind $kinds {
     set end [get_full_name [get_property $path endpoint]]
     puts [format "flat_timing: result %s %s %s boundary %.1f from %s to %s" $mode $corner $check [get_property $path slack] $start $end]
     report_checks -path_delay $kind -through $boundary -format full_clock_expanded -digits 1 >> $report
+
+    # Find the scan enable's worst path, which only the shift mode times
+    set paths [find_timing_paths -path_delay $kind -from [get_ports scan_en] -group_path_count 1]
+    if {![llength $paths]} {
+        puts "flat_timing: result $mode $corner $check scan_en none"
+        continue
+    }
+    set path [lindex $paths 0]
+    set end [get_full_name [get_property $path endpoint]]
+    puts [format "flat_timing: result %s %s %s scan_en %.1f to %s" $mode $corner $check [get_property $path slack] $end]
+    report_checks -path_delay $kind -from [get_ports scan_en] -format full_clock_expanded -digits 1 >> $report
 }
 puts "flat_timing: $mode $corner: paths in $report"
 puts "flat_timing: $mode $corner: session done"

@@ -17,9 +17,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Scan enable is held high while the chains shift, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -28,6 +25,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set boundary [expr {0.65 * $period}]
+# Scan enable has no case analysis in this mode, so its paths to the scan flops and to the clock
+# gates' test enables are timed at the shift period, and the capture paths with them.
 set_input_delay {*}$outside -max $boundary [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $boundary [all_outputs]

@@ -19,9 +19,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan enable is held high while the chains shift, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -65,6 +62,8 @@ set_output_delay {*}$fabric -max $fabric_budget $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Resets, scan enable and scan chains
+# Scan enable has no case analysis in this mode, so its paths to the scan flops and to the clock
+# gates' test enables are timed at the shift period, and the capture paths with them.
 set_input_delay {*}$core -max $core_budget [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
 set_input_delay {*}$fabric -max $fabric_budget [get_ports hresetn]

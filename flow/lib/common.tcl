@@ -38,7 +38,7 @@ proc flow_block_views {kind} {
 }
 
 # Constraints as the flow times them
-proc flow_read_constraints {} {
+proc flow_read_constraints {{scan_enable_setup 0}} {
     global tech
     read_sdc $::env(FLOW_SDC)
     source $tech(rc)
@@ -46,8 +46,11 @@ proc flow_read_constraints {} {
     # Free the scan enable, so that shift paths get hold repair and scan_en gets a buffer tree
     unset_case_analysis [get_ports scan_en]
 
-    # Scan enable is static in functional operation, and its setup is the shift mode's, at 10 ns
-    set_false_path -setup -from [get_ports scan_en]
+    # Scan enable is static in functional operation, and its setup is timed in the shift mode, at 10 ns.
+    # The block views keep its setup arcs, so that the level above times them in its own shift mode.
+    if {!$scan_enable_setup} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 
     set_dont_use $tech(dont_use)
 }
@@ -205,9 +208,9 @@ proc flow_read_corners {} {
 }
 
 # Read the constraints again once the tree stands, so that port delays count from the mean clock arrival
-proc flow_read_constraints_on_tree {} {
+proc flow_read_constraints_on_tree {{scan_enable_setup 0}} {
     set ::clock_tree_built 1
-    flow_read_constraints
+    flow_read_constraints $scan_enable_setup
     set_propagated_clock [all_clocks]
 }
 

@@ -23,7 +23,7 @@ close $source
 close $copy
 set ::env(FLOW_SDC) $dir/views_$corner.sdc
 read_spef [flow_dir]/route.spef
-flow_read_constraints_on_tree
+flow_read_constraints_on_tree 1
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $dir/${level}_$corner.lib
 puts "views: wrote $dir/${level}_$corner.lib"
