@@ -124,13 +124,14 @@ It keeps the highest column that it has accepted so far in the job, and a presen
 - its row is N_ROWS or more (ERROR.ROW),
 - its column is N_COLS or more (ERROR.COL),
 - its column is below the highest column accepted so far in the job (ERROR.ORDER),
-- its column lies in a vector beat that never arrived because ``vec_last`` came early (ERROR.VEC).
+- its column lies in a vector beat that never arrived because ``vec_last`` came early (ERROR.VEC), judged only for a lane that passes the other three checks.
 
 The highest accepted column starts at 0 in every job, and a lane whose column equals it is accepted.
 Lanes are judged in order, so a lane is compared with the earlier lanes of its own beat too.
 Absent lanes and lanes dropped for ROW, COL or ORDER never change the highest accepted column.
 A lane dropped for VEC has already raised it, because the column checks are made before the vector's length is known.
 A dropped lane adds one to DROPPED, however many of the conditions hold, and sets the ERROR bit of every condition that holds.
+A drop is counted in DROPPED and ERROR after its beat is taken (a VEC drop after ``vec_last``) and before the job's first drain beat.
 The first three conditions are judged against the N_ROWS and N_COLS that the job sampled.
 
 The nonzeros of a job are applied to their rows in stream order: beat by beat, and within a beat in lane order.
@@ -146,7 +147,7 @@ Vector beats are accepted only while a job is open: from the cycle after the job
 ``vec_ready`` is therefore low between jobs.
 
 If ``vec_last`` comes on an earlier beat, ERROR.VEC is set (even when no lane is dropped), and every later lane of the job whose column lies beyond the received beats is dropped and counted.
-If the vector is longer, ERROR.VEC is set when beat number ceil(N_COLS/8) is taken without ``vec_last``, and the block takes and discards beats up to ``vec_last``.
+If the vector is longer, ERROR.VEC is set when beat ceil(N_COLS/8) - 1, the last expected, is taken without ``vec_last``, and the block takes and discards beats up to ``vec_last``.
 In both cases the next job starts in step with its own vector.
 
 Job end and drain
@@ -229,8 +230,9 @@ N_ROWS and N_COLS hold the value minus one, so every field value is legal.
      - 31:0, jobs whose last drain beat was taken, wrapping
 
 Bits not listed read 0 and ignore writes.
-Addresses not listed read 0, ignore writes and respond OKAY.
+Addresses not listed read 0, ignore writes and respond OKAY to aligned transfers of up to a word.
 READY is 1 when the core is out of reset, every partition has cleared its banks and the core holds a copy of the configuration.
+After ``hresetn``, READY is 0 from the moment the core sees the reset until the new copy arrives.
 BUSY is 1 from the first nonzero beat of a job until its last drain beat is taken.
 ERROR in STATUS is the OR of the ERROR register's bits.
 
@@ -238,16 +240,16 @@ Each job samples N_ROWS and N_COLS when its first nonzero beat is accepted and k
 A write to N_ROWS or N_COLS during a job therefore applies to the next job.
 
 The core keeps its own copy of N_ROWS and N_COLS.
-A write to N_ROWS, N_COLS, ERROR or DROPPED is sent to the core, and its data phase is held with ``hreadyout`` low until the core acknowledges it.
+A write to N_ROWS, N_COLS, ERROR or DROPPED is sent to the core, and its data phase is held with ``hreadyout`` low until the core has applied it and a copy of the core's state taken after that has arrived.
 A job whose first beat is taken after such a write has completed is therefore sure to use the new value.
 While ``rst_n`` holds the core in reset, such a write completes without waiting, since the core takes a full copy when it leaves reset.
 The port learns of the core reset through a synchronizer, so a write that starts within 3 ``hclk`` cycles of ``rst_n`` falling may still wait for up to 3 more.
-A write to a free channel waits about 5 ``hclk`` cycles.
+A write to a free channel waits 6 to 15 ``hclk`` cycles.
 
-STATUS, ERROR, DROPPED and JOBS are copies of the core's state, refreshed continuously.
-A read returns the core's state as it was at most 16 ``hclk`` cycles plus 8 ``clk`` cycles earlier.
+STATUS, ERROR, DROPPED and JOBS are copies of the core's state, refreshed continuously, and every copy is taken up whatever the write traffic.
+A read returns the core's state as it was at most 16 ``hclk`` cycles plus 8 ``clk`` cycles earlier, counted back from the ``hclk`` edge that ends its data phase, in edges of each clock.
 While the core is in reset they read as zero.
-After ``hresetn`` alone, a read of them is held with ``hreadyout`` low until the first copy of the core's state has arrived, so that a read never returns the reset value of a count that the core has kept.
+After either reset, a read of them is held with ``hreadyout`` low until the first copy of the core's state taken after the reset has arrived (after ``rst_n``, for at most 6 ``hclk`` cycles), so that a read never returns the reset value of a count that the core has kept, nor a count from before a core reset.
 A clear of ERROR or DROPPED that meets a new error or drop in the same core cycle is applied first, so the new event is kept.
 A copy that was taken before a clear never restores the cleared bits.
 
@@ -263,19 +265,19 @@ AHB-Lite transfers
    * - IDLE or BUSY, or ``hsel`` low
      - OKAY, no wait state, no effect
    * - read, byte, halfword or word, aligned
-     - OKAY, no wait state, the whole word on ``hrdata``
+     - OKAY, the whole word on ``hrdata``, no wait state but after a reset (see Registers)
    * - write, byte, halfword or word, aligned, to N_ROWS, N_COLS, ERROR or DROPPED
-     - OKAY after the core acknowledges; only the addressed byte lanes are written
+     - OKAY once the core has applied it (see Registers); only the addressed byte lanes are written
    * - write to ID, STATUS, JOBS or an unlisted address
      - OKAY, no wait state, no effect
    * - ``hsize`` above word, or an address not aligned to ``hsize``
-     - ERROR, the usual two-cycle response, no effect
+     - ERROR at once, the usual two-cycle response, no effect
 
 ``hburst``, ``hprot`` and ``hmastlock`` are ignored, so bursts are taken as single transfers.
 A transfer starts in a cycle where ``hsel``, ``hready`` and ``htrans[1]`` are 1.
 Back-to-back transfers are allowed, and a read that follows a write to the same register returns the written value.
 A write of ERROR clears each bit written as 1.
-A write of DROPPED with any data clears it.
+A write of DROPPED of any size and data clears the whole counter.
 
 Where requests meet
 -------------------
@@ -329,7 +331,7 @@ Each is released inside the block through a synchronizer of its own domain.
      - ``nz_ready``, ``vec_ready`` and ``dr_valid`` fall at once. Every lane, sum, error bit and count of the core is lost. After release, every partition clears its banks (128 cycles) and the core fetches a full copy of the configuration. ``nz_ready`` stays low until both are done. The AHB registers keep their values.
    * - ``hresetn`` alone
      - 8 ``hclk`` cycles
-     - The registers return to their reset values and the AHB port forgets any transfer. The core sees the reset and, after release, fetches a full copy of the reset configuration. A running job keeps the values that it sampled. Between jobs ``nz_ready`` stays low from the moment the core sees the reset until the copy arrives. The core's error bits and counts are kept.
+     - The registers return to their reset values and the AHB port forgets any transfer. The core sees the reset within 3 ``clk`` cycles of its fall and, after release, fetches a full copy of the reset configuration. A running job keeps the values that it sampled. Between jobs ``nz_ready`` stays low from the moment the core sees the reset until the copy arrives. The core's error bits and counts are kept.
    * - both
      - the longer of the two
      - both of the above

@@ -37,7 +37,7 @@ Levels, clocks and modes
      - active low, asserted asynchronously, released through a synchronizer in their own domain
    * - modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` at 1 and runs every clock at 10 ns
+     - ``shift`` runs every clock at 10 ns, with ``scan_en`` at 1 while the chains shift
    * - sizing parameter
      - ``PIPES``
      - multiply-accumulate pipes per partition in ``spmv_pkg``, 2 (range 1 to 2)
@@ -158,10 +158,11 @@ The drain then sends ceil(N_ROWS/16) beats and clears each word after it is read
 Throughput
 ----------
 
-The peak rate is 16 nonzeros a cycle, and the sustained bench workload, with rows scattered at random, must average 12 (three quarters of 8 x ``PIPES``).
+The peak rate is 8 x ``PIPES`` nonzeros a cycle, on beats that give each partition ``PIPES`` lanes in different banks with no row repeated within the read-modify-write loop.
+The sustained bench workload, with rows scattered at random, must average 12 (three quarters of 8 x ``PIPES``).
 A queueing model of this structure (random rows, random lanes, 3 lanes a partition a cycle, 32-entry queues, an 8-cycle credit loop, a 6-cycle row hazard) sustains about 14.5 nonzeros a cycle, and a second model of the same dispatch rule gives 13.4 to 13.9.
 With one beat in flight instead of two, the same model gives about 8.8, and with 16-entry queues about 11.2, which is why both sizes are as they are.
-A beat pattern that puts 4 lanes on one partition and 2 on six others gives exactly 12.
+In the dispatch model, with unlimited queue room, a beat pattern that puts 4 lanes on one partition and 2 on six others gives exactly 12. When the same partition is heavy in every beat, the block is bound by that partition's pipes, about 8 nonzeros a cycle at ``PIPES`` = 2.
 The vector stream also bounds the rate at 8 times the nonzeros per column, so the bench workload has at least 16 nonzeros per column on average.
 
 The testbench measures the rate on one job whose sources are always valid, from the first to the last accepted nonzero beat, so that no drain falls inside the count.
@@ -200,9 +201,18 @@ Configuration crossing
 ----------------------
 
 The ``hclk`` side holds N_ROWS and N_COLS, and the core holds a copy.
-A copy is sent after every release of ``rst_n`` and of ``hresetn``, and after every configuration write, by a toggle request that crosses into ``clk`` through a synchronizer and an acknowledge that returns the same way.
-A write to N_ROWS, N_COLS, ERROR or DROPPED is held with ``hreadyout`` low until its acknowledge returns, so that a job started after the write completes is sure to use the new value.
-A reset of either domain alone brings both sides of every handshake back to their idle state, and the side that was not reset discards a transfer that was in flight.
+A copy is sent after every release of ``rst_n`` and of ``hresetn``, and after every configuration write, by a request that crosses into ``clk`` through a two-stage synchronizer and is held until its acknowledge returns the same way.
+The core sends copies of its status back by a second handshake of the same kind, one after another, and the fabric side takes up every copy.
+Each configuration request carries a tag bit that the core keeps when it applies the request and returns in every status copy.
+A write to N_ROWS, N_COLS, ERROR or DROPPED is held with ``hreadyout`` low until a status copy with the write's tag has arrived, so that a job started after the write completes is sure to use the new value, and no copy taken before a clear can restore the cleared bits.
+
+Each side learns of the other side's reset through a three-stage synchronizer whose first stage the other reset pin clears at once, so the reset is seen at an edge of the side's own clock, within 3 of its cycles, even when that clock was stopped through the reset.
+A side runs its handshakes only while it and its partner are both out of reset.
+While either is in reset, the requester of each handshake drops its request and the responder holds its acknowledge high, so that the next transfer starts only after both sides have returned to idle.
+A reset of either domain alone therefore brings both sides of every handshake back to their idle state, and the side that was not reset discards a transfer that it had not taken when it saw the reset.
+Where that side's clock stopped just after its synchronizer had sampled a request, the request is taken at the first edges after the clock restarts, before the reset is seen.
+The first status copy after a reset of either side also sets the tag that the fabric side expects.
+Payloads change only when a request is raised, and neither reset changes them, so every capture sees a stable word.
 
 Scan
 ----
