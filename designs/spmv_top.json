@@ -68,8 +68,7 @@
     "plusargs": [
       "+test=workload +case=workload +seed=1",
       "+test=directed +case=smoke,r1_order,r3_shared_word,r4_tail,r6_column_order,same_row,hazard_gap,drain_stall +seed=2",
-      "+test=directed +case=r7_limits,r8_vector_length,r10_pattern,vec_short_order,crowding +seed=3",
-      "+test=directed +case=errors,fp_edge,empty_job,late_columns,one_partition,special_values +seed=4",
+      "+test=directed +case=r7_limits,r8_vector_length,r10_pattern,vec_short_order,crowding,errors,fp_edge,empty_job,late_columns,one_partition,special_values +seed=3",
       "+test=backpressure +case=smoke,r1_order,r3_shared_word,r4_tail,r6_column_order,same_row,r8_vector_length,hazard_gap,drain_stall +seed=5",
       "+test=backpressure +case=errors,fp_edge,empty_job,late_columns,r10_pattern,vec_short_order,one_partition,r7_limits +seed=6",
       "+test=backpressure +case=workload +seed=12",
@@ -78,12 +77,7 @@
       "+test=reset_core +case=r7_limits,r10_pattern,smoke +seed=9",
       "+test=reset_fabric +case=smoke,r10_pattern +seed=10",
       "+test=reset_both +case=smoke,r10_pattern +seed=11",
-      "+test=crossing +case=frozen_status,clock_stopped +seed=13",
-      "+test=crossing +case=pending_request +seed=14",
-      "+test=crossing +case=vec_after_clear +seed=15",
-      "+test=crossing +case=config_writes +seed=16",
-      "+test=crossing +case=status_clears +seed=17",
-      "+test=crossing +case=first_copy +seed=18"
+      "+test=crossing +case=frozen_status,clock_stopped,pending_request,vec_after_clear,config_writes,status_clears,first_copy,wait_bounds +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -279,6 +279,15 @@ module spmv_top_tb;
     $finish;
   endtask
 
+  // seed the bench's generator and those of the sources, the sink and the AHB master
+  function automatic void seed_all(input int value);
+    random_state = 32'(value) * 32'h2545_F491 ^ 32'h0000_5EED;
+    u_nz.seed(value);
+    u_vec.seed(value + 1);
+    u_sink.seed(value + 2);
+    u_ahb.seed(value + 3);
+  endfunction
+
   function automatic int draw(input int limit);
     return random_below(random_state, limit);
   endfunction
@@ -1546,6 +1555,9 @@ module spmv_top_tb;
   localparam int DRAIN_LEAD = 30;
   localparam int STATUS_READS = 64;
   localparam int FIRST_COPY_READS = 100;
+  localparam int READ_WAIT_LIMIT = 6;
+  localparam int WRITE_WAIT_LEAST = 6;
+  localparam int WRITE_WAIT_MOST = 15;
 
   // oldest core state that a status read may return, 16 hclk plus 8 clk cycles
   function automatic real status_age_limit();
@@ -2004,9 +2016,161 @@ module spmv_top_tb;
              status_age_limit());
   endtask
 
+  // Reads across the release of rst_n, then single writes on a free channel. The counts are
+  // nonzero before each reset, so a read that returns a count from before it fails.
+  task automatic crossing_wait_bounds();
+    int job;
+    int waits;
+    int read_least;
+    int read_most;
+    int write_least;
+    int write_most;
+    int held;
+    int longest;
+    real release_phase;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [11:0] readable_registers [4];
+    logic [11:0] written_registers [4];
+    begin_built_case("wait_bounds");
+    job = build_drop_job(64, 64, 3, 64, 9);
+    readable_registers = '{ADDR_STATUS, ADDR_ERROR, ADDR_DROPPED, ADDR_JOBS};
+    written_registers = '{ADDR_N_ROWS, ADDR_N_COLS, ADDR_ERROR, ADDR_DROPPED};
+    set_flow(100, 100, 100);
+    configure(job);
+    read_least = 1000;
+    read_most = -1;
+
+    // rst_n released at ten points of the hclk period
+    for (int phase = 0; phase < 10; phase++) begin
+      run_job(job, 0);
+      after_hclk();
+      #(0.25 * phase);
+      release_phase = DRIVE_DELAY + 0.25 * phase + CORE_RESET_CYCLES * clk_period_ns;
+      release_phase = release_phase - 2.0 * HCLK_HALF * $floor(release_phase / (2.0 * HCLK_HALF));
+      where = $sformatf("wait_bounds, reads across rst_n released %0.2f ns after an hclk edge", release_phase);
+      $display("[%t] %s", $realtime, where);
+      rst_n = 1'b0;
+      core_resets++;
+      jobs_expected = 0;
+      fork
+        begin
+          #(CORE_RESET_CYCLES * clk_period_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          // the port has seen the reset by the fourth hclk edge
+          repeat (4) @(posedge hclk);
+          #(DRIVE_DELAY);
+          for (int r = 0; r < STATUS_READS; r++) begin
+            u_ahb.push(1'b1, HTRANS_NONSEQ, 1'b0, 3'd2, readable_registers[r % 4], 32'h0, 1'b0, 1'b0, 32'h0,
+                       READ_WAIT_LIMIT, 0);
+          end
+          u_ahb.execute(1);
+        end
+      join
+
+      // counts from before the reset never show, and the held reads
+      held = 0;
+      longest = 0;
+      for (int r = 0; r < STATUS_READS; r++) begin
+        address = u_ahb.list_addr[r];
+        value = u_ahb.result_rdata[r];
+        if (address == ADDR_STATUS ? (value & 32'hFFFF_FFFE) !== 32'h0 : value !== 32'h0) begin
+          fail($sformatf("read %0d after rst_n, at %03h: %08h, expected %s", r, address, value,
+                         address == ADDR_STATUS ? "READY alone" : "0"));
+        end
+        waits = u_ahb.result_waits[r];
+        if (waits > 0) begin
+          held++;
+        end
+        longest = (waits > longest) ? waits : longest;
+      end
+      $display("[%t] %0d of %0d reads held, the longest for %0d wait states", $realtime, held, STATUS_READS, longest);
+      read_least = (longest < read_least) ? longest : read_least;
+      read_most = (longest > read_most) ? longest : read_most;
+      wait_nz_ready(2000);
+    end
+
+    // single writes with 0 to 23 idle hclk cycles before each
+    write_least = 1000;
+    write_most = -1;
+    for (int gap = 0; gap < 24; gap++) begin
+      address = written_registers[gap % 4];
+      case (gap % 4)
+        0: value = job_rows_m1[job];
+        1: value = job_cols_m1[job];
+        2: value = 32'h0000_000F;
+        default: value = 32'h0;
+      endcase
+      where = $sformatf("wait_bounds, write of %03h after %0d idle hclk cycles", address, gap);
+      repeat (gap) @(posedge hclk);
+      u_ahb.write(address, value, WRITE_WAIT_MOST);
+      waits = u_ahb.result_waits[0];
+      if (waits < WRITE_WAIT_LEAST) begin
+        fail($sformatf("%0d wait states, at least %0d expected", waits, WRITE_WAIT_LEAST));
+      end
+      write_least = (waits < write_least) ? waits : write_least;
+      write_most = (waits > write_most) ? waits : write_most;
+    end
+    $display("[%t] wait_bounds: longest read hold after rst_n %0d to %0d wait states (limit %0d), writes %0d to %0d (limits %0d to %0d)",
+             $realtime, read_least, read_most, READ_WAIT_LIMIT, write_least, write_most, WRITE_WAIT_LEAST,
+             WRITE_WAIT_MOST);
+    run_job(job, 0);
+  endtask
+
+  // Start every sub-case from both resets at their minimum lengths, with its own seed, so that
+  // nothing an earlier sub-case left in the core, the port or the generators reaches it.
+  task automatic crossing_restart(input int number);
+    realtime asserted_at;
+    clk_stopped = 0;
+    hclk_stopped = 0;
+    abort_job();
+    set_flow(100, 100, 100);
+    u_ahb.shared_bus = 0;
+    seed_all(seed + number);
+    where = "crossing reset";
+
+    // assert both, release each after its own minimum
+    after_hclk();
+    #(draw(2300) / 1000.0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    asserted_at = $realtime;
+    core_resets++;
+    jobs_expected = 0;
+    fork
+      begin
+        #(CORE_RESET_CYCLES * clk_period_ns);
+        rst_n = 1'b1;
+      end
+      release_fabric_reset(asserted_at, FABRIC_RESET_CYCLES);
+    join
+    wait_nz_ready(2000);
+    wait_ready();
+    $display("[%t] both resets pulsed, core ready", $realtime);
+  endtask
+
   task automatic test_crossing(input string names [16], input int count);
+    string known [8];
+    int number;
+    int errors_before;
+    known = '{"frozen_status", "clock_stopped", "pending_request", "vec_after_clear", "config_writes",
+              "status_clears", "first_copy", "wait_bounds"};
     for (int c = 0; c < count; c++) begin
       $display("[%t] crossing case %s", $realtime, names[c]);
+      number = -1;
+      for (int k = 0; k < 8; k++) begin
+        if (names[c] == known[k]) begin
+          number = k;
+        end
+      end
+      if (number < 0) begin
+        fail($sformatf("unknown crossing case %s", names[c]));
+        continue;
+      end
+      errors_before = errors;
+      crossing_restart(number);
       case (names[c])
         "frozen_status": crossing_frozen_status();
         "pending_request": crossing_pending_request();
@@ -2015,8 +2179,9 @@ module spmv_top_tb;
         "config_writes": crossing_write_traffic(0);
         "status_clears": crossing_write_traffic(1);
         "first_copy": crossing_first_copy();
-        default: fail($sformatf("unknown crossing case %s", names[c]));
+        "wait_bounds": crossing_wait_bounds();
       endcase
+      $display("[%t] crossing case %s: %0d checks failed", $realtime, names[c], errors - errors_before);
     end
   endtask
 
@@ -2029,11 +2194,7 @@ module spmv_top_tb;
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("cases_dir=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'(seed) * 32'h2545_F491 ^ 32'h0000_5EED;
-    u_nz.seed(seed);
-    u_vec.seed(seed + 1);
-    u_sink.seed(seed + 2);
-    u_ahb.seed(seed + 3);
+    seed_all(seed);
     case_count = split_cases(case_list, names);
     $display("[%t] test %s, cases %s, seed %0d", $realtime, test_name, case_list, seed);
 
