@@ -300,7 +300,9 @@ Among hardened blocks it takes every spine net beside the partitions for such a 
 No check, no part of the specification and no practice of this project asks for 71 ps on data nets, and nothing on this machine analyses crosstalk, so the flow keeps the cure for the control nets alone.
 
 Control nets are those where one glitch reaches a whole partition or the whole top: the nets into every partition's ``rst_n``, ``scan_en`` and ``wake`` pins back to their registers, the enables of the three zone clock gates back to the gate that forms them, and the whole ``scan_en`` tree, since a glitch there takes every flop onto its scan input and opens every clock gate.
-The global-route stage finds them by query (``flow_control_nets``), runs the cure with every other signal net held, and then upsizes the buffer of each control net whose edge on the global routes exceeds 60 ps, one drive strength at a time, because 279 ``scan_en`` nets of 8 or 9 loads were still over 71 ps once extracted.
+The global-route stage finds them by query (``flow_control_nets``), runs the cure with every other signal net held, and then upsizes the driver of each control net whose edge on the global routes exceeds 60 ps, one drive strength at a time, because 279 ``scan_en`` nets of 8 or 9 loads were still over 71 ps once extracted.
+The drivers are the buffers of the ``scan_en`` tree and the inverters and scan flops that drive the wake nets, and the stage sizes them again after its setup and hold repairs, which add buffers to those trees.
+The global routes still underestimate a few of them, so the ECO stage sizes the driver of every control net whose extracted edge exceeds 66 ps, with no other repair, and routes those nets again (four nets in r016).
 ``make check-control-edges`` holds every control net of the routed top to a driver and 71 ps at SS with extraction.
 
 Data nets keep the library's own limit of 320 ps, which sign-off's electrical check also holds.
@@ -342,7 +344,7 @@ Detailed routing (``drt``) starts from those routes, and the stage then runs the
 
 The ECO stage (``flow/LEVEL/eco.tcl``) reads the routed database with that extraction at both corners.
 At the top it first routes again, on fresh global routes, every net whose metal the wiring check faults (opens, dead ends, rings and joints), and extracts again, because r015's router closed one clock leaf net into a loop on M1.
-It then counts setup and hold misses at each corner and slew, capacitance and fan-out violations.
+It then sizes the drivers of control nets whose extracted edge exceeds 66 ps (see Edges beside the partitions), and counts setup and hold misses at each corner and slew, capacitance and fan-out violations.
 When there are none, it prints ``eco: nothing to repair`` and saves the database unchanged as ``route``.
 Otherwise it takes the fillers out, repairs on incremental global routes, takes the wires off every net whose pins changed or whose cells were added, resized or moved, routes those nets again in detail, fills, extracts again and saves ``route``.
 Either way ``route.odb``, ``route.def`` and ``route.spef`` are the final database, which the GDS, the views, sign-off and the project's own checks read.

@@ -407,9 +407,9 @@ proc flow_control_nets {block_pins gate_pattern} {
     return [lsort -unique $nets]
 }
 
-# Upsize the buffers that drive the given nets until every load sees an edge within the target at the slow
-# corner, one size at a time in the given order of drive strengths
-proc flow_sharpen_buffered_nets {nets target sizes} {
+# Upsize the drivers of the given nets until every load sees an edge within the target at the slow corner,
+# one size at a time in the order of drive strengths that sizes gives for each cell family
+proc flow_sharpen_control_nets {nets target sizes} {
     set db [ord::get_db]
     set upsized 0
     foreach net $nets {
@@ -424,16 +424,18 @@ proc flow_sharpen_buffered_nets {nets target sizes} {
             foreach term [$net getITerms] {
                 if {[$term isOutputSignal]} { set driver [$term getInst] }
             }
-            if {$driver eq "" || ![regexp {^BUFx([0-9]+f?)_(.*)$} [[$driver getMaster] getName] -> size flavour]} break
-            set index [lsearch -exact $sizes $size]
-            if {$index < 0 || $index + 1 >= [llength $sizes]} break
-            set stronger [$db findMaster BUFx[lindex $sizes [expr {$index + 1}]]_$flavour]
+            if {$driver eq "" || ![regexp {^([A-Z]+)x([0-9]+f?)_(.*)$} [[$driver getMaster] getName] -> family size flavour]} break
+            if {![dict exists $sizes $family]} break
+            set order [dict get $sizes $family]
+            set index [lsearch -exact $order $size]
+            if {$index < 0 || $index + 1 >= [llength $order]} break
+            set stronger [$db findMaster ${family}x[lindex $order [expr {$index + 1}]]_$flavour]
             if {$stronger eq "NULL"} break
             $driver swapMaster $stronger
             incr upsized
         }
     }
-    puts "control: $upsized buffers upsized for edges within $target ps"
+    puts "control: $upsized drivers upsized for edges within $target ps"
 }
 
 # Clock report: insertion delay and skew at each corner
@@ -582,6 +584,21 @@ proc flow_touched_nets {snapshot} {
     return $touched
 }
 
+# Nets whose worst load sees an edge above the target at the slow corner
+proc flow_nets_over_slew {nets target} {
+    set over {}
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $target} {
+                lappend over $net
+                break
+            }
+        }
+    }
+    return $over
+}
+
 # Repair a routed layout on its global routes, then route the touched nets again in detail and fill
 proc flow_eco_repair {level hold_margin filler_cells} {
     set reports [flow_dir]/reports
@@ -593,6 +610,31 @@ proc flow_eco_repair {level hold_margin filler_cells} {
     flow_hook ${level}_repair
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+
+    # Take the wires off every touched net, so that the router lays them again on fresh guides
+    set touched [flow_touched_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    check_antennas -report_file $reports/antenna.rpt
+
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+}
+
+# Size the drivers of the given control nets on the extracted parasitics, with no other repair, then
+# place the resized cells legally and route their nets again in detail
+proc flow_eco_control {nets target sizes filler_cells} {
+    set reports [flow_dir]/reports
+    remove_fillers
+    set before [flow_snapshot]
+    global_route -start_incremental
+    flow_sharpen_control_nets $nets $target $sizes
     detailed_placement
 
     # Take the wires off every touched net, so that the router lays them again on fresh guides

@@ -19,7 +19,7 @@ flow_report grt_before
 global_route -start_incremental
 flow_hook ${level}_design
 if {[info exists control_block_pins]} {
-    flow_sharpen_buffered_nets [flow_control_nets $control_block_pins $control_gates] $control_edge_target $control_buffer_sizes
+    flow_sharpen_control_nets [flow_control_nets $control_block_pins $control_gates] $control_edge_target $control_drive_sizes
 }
 repair_design
 flow_hook ${level}_repair
@@ -28,6 +28,11 @@ if {[info exists hold_padded_inputs]} {
     flow_pad_inputs $hold_padded_inputs $hold_margin $flow_aim(grt) $hold_pad_room $hold_pad_cell $hold_pad_fanout
 }
 repair_timing -hold -hold_margin $hold_margin {*}$flow_hold_options
+
+# Size the control nets' drivers again, because the repairs above add buffers to their trees
+if {[info exists control_block_pins]} {
+    flow_sharpen_control_nets [flow_control_nets $control_block_pins $control_gates] $control_edge_target $control_drive_sizes
+}
 detailed_placement
 global_route -end_incremental
 

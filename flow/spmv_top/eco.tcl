@@ -27,9 +27,19 @@ if {[info exists faulty_nets] && [llength $faulty_nets]} {
     puts "eco: [llength $faulty_nets] nets with wiring faults routed again, [check_wiring] faults left"
 }
 
-# Repair what extraction shows, and extract again
-if {[flow_has_violations [flow_violations]]} {
-    flow_eco_repair $level $hold_margin $filler_cells
+# Find the control nets whose extracted edge is over the ECO's aim, which the global routes can underestimate
+set control_over [flow_nets_over_slew [flow_control_nets $control_block_pins $control_gates] $control_eco_target]
+puts "eco: [llength $control_over] control nets with an edge over $control_eco_target ps"
+
+# Size those nets' drivers alone, repair what extraction shows, and extract again
+set repair [flow_has_violations [flow_violations]]
+if {$repair || [llength $control_over]} {
+    if {[llength $control_over]} {
+        flow_eco_control $control_over $control_eco_target $control_drive_sizes $filler_cells
+    }
+    if {$repair} {
+        flow_eco_repair $level $hold_margin $filler_cells
+    }
     extract_parasitics -ext_model_file $tech(rules)
     write_spef [flow_dir]/route.spef
     read_spef [flow_dir]/route.spef

@@ -112,10 +112,15 @@ set hold_pad_fanout 4
 set control_block_pins {rst_n scan_en wake}
 set control_gates *_gate.u_icg
 
-# Edge that the control nets' buffers are sized for on global routes, 11 ps inside the 71 ps that the
-# layout check holds them to on extracted routes, and the buffer sizes to step through
+# Edge that the control nets' drivers are sized for on global routes, 11 ps inside the 71 ps that the
+# layout check holds them to on extracted routes, and the drive strengths to step through: buffers of
+# the scan enable tree, and the inverters and scan flops that drive the wake nets
 set control_edge_target 60
-set control_buffer_sizes {2 3 4 5 6f 8 10 12 16f 24}
+set control_drive_sizes {BUF {2 3 4 4f 5 6f 8 10 12 16f 24} INV {1 2 3 4 5 6 8 11 13} SDFH {1 2 3 4}}
+
+# Edge that the ECO sizes control nets for on extracted routes, 5 ps inside the layout check's 71 ps, to
+# allow for the nets that it routes again
+set control_eco_target 66
 
 # Clock tree: LVT buffers, skew bound for the port registers, hold margin for extraction
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
