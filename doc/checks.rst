@@ -317,9 +317,9 @@ With the partitions' registers in the mean, the reference moves earlier, because
 
 Each mode and corner runs in a session of its own, four at once with one thread each, and leaves its log and its worst paths in ``build/timing/``.
 The flow extracts one RC set for ASAP7, so each level's ``route.spef`` is read at both corners, and the script says so in its output.
-For every check it prints WNS and TNS, and the worst path through a pin of any partition, which is a path across the boundary in one direction or the other.
-The check fails on negative slack in any session, and on a session that stops, times out after 40 minutes or leaves out a figure.
-It was seen to fail with ``sta`` missing from the path (``flat_timing: sta is not installed``), and on the whole-design reference above (``func ff hold: WNS -2.7 ps``).
+For every check it prints WNS and TNS, the worst path through a pin of any partition, which is a path across the boundary in one direction or the other, and the worst path from ``scan_en``, to a flop of either level or a clock gate's test enable.
+The check fails on negative slack in any session, on a session that stops, times out after 40 minutes or leaves out a figure, and on a shift session that times no path from ``scan_en``, since the functional mode holds it at 0 and only the shift mode times it.
+It was seen to fail with ``sta`` missing from the path (``flat_timing: sta is not installed``), on the whole-design reference above (``func ff hold: WNS -2.7 ps``), and with the shift constraints of release 1.1, which held ``scan_en`` at 1 (``shift ss setup: no path from scan_en is timed``, run record r016).
 
 On the routed layouts of r010, after the repair of routing markers, every session passes, with these figures in ps:
 

@@ -7,8 +7,8 @@ An engine takes the matrix and the vector on its west edge, returns the results 
 It routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
 Measured figures in these notes name the run that made them.
-Most come from run r015 (release 1.1), the layout of the current outline, which signs off at both levels.
-Its placement, clock tree and pins are those of r014 (release 1.0), and its three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
+Most come from run r016 (release 1.2), the layout of the current outline, which signs off at both levels.
+Its floorplan and pin regions are those of r014 (release 1.0), while its placement, clock tree and pin positions follow the repaired netlist, and its three channels between partitions are 11.664 um wide (27 site columns of 0.432 um), within the specification's 12 um.
 In r010 the channels were 12.096 um wide, in a die 400.896 um wide of the same height, so the partition columns and the pins on the south edge lay up to 1.3 um further east.
 
 Outline
@@ -115,7 +115,8 @@ Clocks
 The engine's tree, built from LVT buffers (``BUFx4`` to ``BUFx12``), brings it to the top's registers and to the ``clk`` pin of every partition, and each partition has a tree of its own behind that pin.
 ``hclk`` serves only the AHB-Lite port and its side of the configuration crossing, with a small tree under the west zone.
 
-The insertion delay from each clock pin of the engine on the routed layout of r015 is as follows, in ps (``make clock-figures``), within 0.5 ps of release 1.0's:
+The insertion delay from each clock pin of the engine on the routed layout of r016 is as follows, in ps (``make clock-figures``).
+Release 1.2 lays the top out again, so its ``clk`` tree is about 45 ps longer at SS than release 1.1's and its ``hclk`` tree about 40 ps shorter (release note 1.2, section Interface against 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -129,51 +130,51 @@ The insertion delay from each clock pin of the engine on the routed layout of r0
      - registers on port paths
    * - ``clk``
      - SS
-     - 195.0 (a partition's ``clk`` pin)
-     - 466.7
-     - 423.4
-     - 412.8 to 435.7
+     - 242.8
+     - 517.5
+     - 468.5
+     - 458.3 to 481.4
    * - ``clk``
      - FF
-     - 116.0 (a partition's ``clk`` pin)
-     - 286.0
-     - 250.0
-     - 237.5 to 258.0
+     - 139.4
+     - 303.3
+     - 276.5
+     - 269.7 to 283.8
    * - ``hclk``
      - SS
-     - 125.8
-     - 149.0
-     - 138.5
-     - 136.7 to 139.7
+     - 88.6
+     - 108.6
+     - 98.7
+     - 97.4 to 101.3
    * - ``hclk``
      - FF
-     - 73.7
-     - 87.1
-     - 80.7
-     - 79.7 to 81.9
+     - 50.8
+     - 63.0
+     - 56.9
+     - 55.6 to 58.3
 
 Every figure in the table counts from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints place at each clock pin, as at every input.
 The earliest and latest sinks carry the 5% early and late derates, and equal the route stage's clock report.
 The mean and the port registers take each register midway between its early and late arrival, as the port budgets do, and were measured on the routed layout and its extracted parasitics.
-Behind its ``clk`` pin, each partition adds 176.6 to 251.0 ps at SS and 100.6 to 143.8 ps at FF to its registers and SRAMs, with a mean of 198.6 ps and 114.4 ps at its registers (r012, whose partition layout r015 keeps).
+Behind its ``clk`` pin, each partition adds 176.6 to 251.0 ps at SS and 100.6 to 143.8 ps at FF to its registers and SRAMs, with a mean of 198.6 ps and 114.4 ps at its registers (r012, whose partition layout r016 keeps).
 The engine's tree balances each partition's pin against that delay.
-The pins receive the clock at 207.5 to 221.7 ps at SS and 123.5 to 132.2 ps at FF, so the partitions' registers lie at a mean of 406.1 to 420.3 ps at SS and 237.9 to 246.6 ps at FF, 3 to 17 ps ahead of the top's mean at SS and 3 to 12 ps ahead of it at FF (r015).
+The pins receive the clock at 220.3 to 229.5 ps at SS and 135.4 to 148.7 ps at FF, so the partitions' registers lie at a mean of 418.9 to 428.1 ps at SS and 249.8 to 263.1 ps at FF, 3 to 12 ps ahead of the top's mean at SS and 1 to 14 ps ahead of it at FF (r016, for an ideal edge at the pin).
 
 Balancing four engines
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Treat each engine's ``clk`` pin as a sink whose insertion delay is the mean at the top's registers, counted from the pin.
-For an ideal edge at the pin it is 386.2 ps at SS and 237.5 ps at FF (r015; 385.7 and 237.2 ps in release 1.0), and an edge with a transition time of 20 ps adds about 5 ps at SS.
-The means in the table above are larger, by 37.2 ps at SS and 12.5 ps at FF, because they also count the driver that the constraints place at the pin.
+For an ideal edge at the pin it is 431.2 ps at SS and 264.1 ps at FF (r016; 386.2 and 237.5 ps in release 1.1), and an edge with a transition time of 20 ps adds about 5 ps at SS.
+The means in the table above are larger, by 37.3 ps at SS and 12.4 ps at FF, because they also count the driver that the constraints place at the pin.
 Bring ``clk`` to the pins of the four engines at the same time, and clock the registers that drive and receive an engine's streams at that pin's arrival plus the mean.
 Check the balance at both corners, because setup at SS uses the maximum budgets below and hold at FF uses the minimum of zero.
 A chip tree of the same LVT buffers tracks the engine's tree best from SS to FF.
 The engine's Liberty views do not carry the mean.
 For an ideal edge and without OCV derate, the clock-tree path of their ``clk`` pin gives the earliest register of either level as its minimum and the latest register of the top as its maximum.
-For a rising edge these are 333.0 and 407.0 ps at SS and 209.1 and 259.8 ps at FF (r015; 333.2, 406.1, 209.2 and 260.8 ps in release 1.0).
+For a rising edge these are 383.3 and 455.3 ps at SS and 232.7 and 279.0 ps at FF (r016; 333.0, 407.0, 209.1 and 259.8 ps in release 1.1).
 A tree builder that balances the pin from these arcs alone will therefore not aim at the mean, so you must give it the pin's insertion delay yourself.
 The engines exchange no signals, so skew between them matters only where they share a source.
-Balance the AHB-Lite master against the ``hclk`` pins in the same way, with 122.7 ps at SS and 74.3 ps at FF from the pin for an ideal edge (r015).
+Balance the AHB-Lite master against the ``hclk`` pins in the same way, with 79.9 ps at SS and 49.4 ps at FF from the pin for an ideal edge (r016; 122.7 and 74.3 ps in release 1.1).
 
 Port budgets
 ------------
@@ -272,7 +273,7 @@ You must hold it at 0 in functional operation.
    * - chains
      - ports
      - clock
-     - flops in a chain (r015)
+     - flops in a chain (r016)
    * - four in each partition ``u_part<p>``, chain c
      - ``scan_in[4p+c]``, ``scan_out[4p+c]``
      - ``clk``
@@ -280,11 +281,11 @@ You must hold it at 0 in functional operation.
    * - seven of the top's core-clock registers
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``clk``
-     - 2255 to 2261
+     - 2256 to 2261
    * - one of the top's fabric-clock registers
      - ``scan_in[39]``, ``scan_out[39]``
      - ``hclk``
-     - 148
+     - 151
 
 ``clk`` and ``hclk`` must both run at 10 ns during shift, and a chain never mixes the two.
 Loading the longest chain takes 2261 shifts, or 22.6 us.
@@ -296,7 +297,7 @@ Registers
 
 The configuration and status registers, their fields and reset values, and the AHB-Lite responses are given in the Bhilai-SpMV interface, sections Registers and AHB-Lite transfers.
 The engine decodes ``haddr[11:0]``, so each engine needs a window of 4 KB at a base address that you choose, with its own ``hsel``.
-Writes to N_ROWS, N_COLS, ERROR and DROPPED wait with ``hreadyout`` low until the core has taken them, so your bus must allow wait states.
+Writes to N_ROWS, N_COLS, ERROR and DROPPED wait with ``hreadyout`` low until the core has applied them (6 to 15 ``hclk`` cycles on a free channel), and status reads wait after a reset, so your bus must allow wait states.
 
 Power
 -----
@@ -360,9 +361,9 @@ The drop in your bumps, package and grid up to the feed points is outside these 
      -
 
 The sum is an upper bound, because the worst points of the two levels need not lie together.
-All IR figures are from the sign-off runs of r015 at the typical corner (the same as release 1.0's), on the workload of each level's testbench, and are estimates, since they rest on the SRAM power below.
-At the top, each partition draws the power of its own sign-off run, 42.6 mW, and the engine draws 370.1 mW in all (373.4 mW in release 1.0), of which the top's own cells take 29.5 mW.
-The top's analysis puts a partition's current into each of its M6 supply pins at the middle, so its worst nodes are the partition centres (12.7 mV on VDD at ``u_part3``), while every other node stays within 3.8 mV.
+All IR figures are from the sign-off runs of r016 at the typical corner (the same as releases 1.0 and 1.1), on the workload of each level's testbench, and are estimates, since they rest on the SRAM power below.
+At the top, each partition draws the power of its own sign-off run, 42.6 mW, and the engine draws 370.4 mW in all (370.1 mW in release 1.1), of which the top's own cells take 29.8 mW.
+The top's analysis puts a partition's current into each of its M6 supply pins at the middle, so its worst nodes are the partition centres (12.7 mV on VDD at ``u_part3``).
 
 Result SRAMs
 ------------
@@ -390,17 +391,17 @@ Timing results
      - hold WNS
      - run
    * - engine sign-off, both modes at SS and FF, partitions by their timing views
-     - +37.5 ps
-     - +3.6 ps
-     - r015
+     - +43.5 ps
+     - +5.4 ps
+     - r016
    * - partition sign-off
      - +19.9 ps (estimate)
      - +9.5 ps (estimate)
-     - r015 (the layout of r012)
+     - r016 (the layout of r012)
    * - both levels timed flat, ``func`` mode
      - +11.6 ps (SS)
-     - +3.8 ps (FF)
-     - r015
+     - +7.2 ps (FF)
+     - r016
 
 The flat figures come from the project's own check, described in Own checks, section Flat timing.
 

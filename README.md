@@ -7,61 +7,64 @@ Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in
 
 ![spmv_top placed: partitions in two rows of four around the spine](doc/images/spmv_top.png)
 
-**Release 1.1, signed off at both levels.** One `make signoff` from a clean checkout of commit 9713109 (run r015) gives SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed post-global-route correlation miss. `signoff run --release` passes at both levels (29 checks in the partition, 30 at the top), run with `make release-bars` on a clean build of commit 236c9f6, whose layouts are r015's DEFs exactly. Release 1.1 recovers the top's repair buffers: the top's own cells take 13,492 um2 in place of 15,447 um2, with the engine's outline, pins, port budgets, clock tree and insertion delays as in 1.0. The release note is [doc/release-1.1.rst](doc/release-1.1.rst).
+**Release 1.2, signed off at both levels.** One `make signoff` from a clean checkout of commit 950eeb5 (run r016) gives SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed post-global-route correlation miss (so `make signoff` ends with that check's error, as in 1.0 and 1.1). In the same clone, `make release-bars` gives SIGNOFF PASS with `--release` at both levels (29 checks in the partition, 30 at the top), and `signoff lock` passes. Release 1.2 repairs the top's configuration and status crossing and one error bit, and times the scan enable in the shift mode; the top is laid out again, which moves its pins within their spans and lengthens its `clk` tree, so its interface against 1.1 changes. The top's own cell area is 2.2% over its target (Open, below). The release note is [doc/release-1.2.rst](doc/release-1.2.rst).
 
 ## Targets and results
 
-Figures come from run r015: one `make signoff` in a fresh clone of commit 9713109 with an empty build folder, whose layouts are those that commit 1818760 builds (the commits between change documents only). Its record is [runs/r015_buffer_recovery.rst](runs/r015_buffer_recovery.rst), the sign-off logs are in [doc/signoff/](doc/signoff/), and `runs/signoff.csv` holds the figures that the two whole runs recorded. The partition's layout is r012's, rebuilt to the same DEF.
+Figures come from run r016: one `make signoff` in a fresh clone of commit 950eeb5 with an empty build folder, and `make release-bars` in the same clone. Its record is [runs/r016_crossing_repair.rst](runs/r016_crossing_repair.rst), the sign-off logs are in [doc/signoff/](doc/signoff/), and `runs/signoff.csv` holds the figures that the two whole runs recorded. The partition's layout is r012's, rebuilt to the same DEF.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +19.9 ps, hold +9.5 ps | partition sign-off, r015 |
-| | | top: setup +37.5 ps, hold +3.6 ps, both modes and corners, on the partition's Liberty | top sign-off, r015 |
-| | | flat across both levels: setup +11.6 ps, hold +3.8 ps at FF | `make check-flat-timing`, r015 |
-| top's setup reserve for coupling, which nothing here analyses | at least +25 ps at sign-off | +37.5 ps | top sign-off, r015 |
-| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r015 |
-| top's own cell area in sign-off | at most 13,500 um2 (1.0: 15,447 um2) | 13,492 um2, 86,382 placed standard cells (1.0: 109,639) | top sign-off, r015 |
-| top's own leakage | no higher than 1.0's 1.0572 mW at SS and 0.1444 mW at TT | 0.6563 mW at SS, 0.0846 mW at TT | `make check-leakage`, r015 |
-| top's own full-load power | no higher than 1.0's 32.8 mW | 29.5 mW (370.1 mW in all, each partition at 42.57 mW) | top sign-off, r015 |
-| idle standard-cell power, flat | at most 15% of full load, and no more mW than 1.0's 3.26 mW | 2.1% of full load, 3.17 mW idle against 154 mW under load (1.0: 3.26 and 159 mW) | `make check-idle-power`, r015 |
-| control-net edges at SS | at most 71 ps, each with a driver | every one of 2,204 nets within 69.8 ps (1.0: 308 over, up to 91.1 ps) | `make check-control-edges`, r015 |
-| interface against 1.0 | LEF pins the same, clock arcs and insertion delays within 5 ps | every pin and shape the same, arcs within 1.1 ps, insertion delays within 0.5 ps | `make compare-views`, r015 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +19.9 ps, hold +9.5 ps | partition sign-off, r016 |
+| | | top: setup +43.5 ps, hold +5.4 ps, both modes and corners, on the partition's Liberty | top sign-off, r016 |
+| | | flat across both levels: setup +11.6 ps, hold +7.2 ps at FF | `make check-flat-timing`, r016 |
+| scan shift at 100 MHz, `scan_en` timed | shift mode at 10 ns, setup at SS, hold at FF | `scan_en` paths: partition setup +2.44 ns, top setup +3.48 ns; flat from `scan_en` setup +3.52 ns, hold +61.2 ps at FF | sign-off and `make check-flat-timing`, r016 |
+| top's setup reserve for coupling, which nothing here analyses | at least +25 ps at sign-off | +43.5 ps | top sign-off, r016 |
+| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r016 |
+| status read age | at most 16 `hclk` plus 8 `clk` cycles (47.3 ns), whatever the write traffic | no stale read beyond it in 12 or fewer writes or clears, nor after `hresetn` | bench `+test=crossing`, r016 |
+| top's own cell area in sign-off | at most 13,500 um2 (1.0: 15,447 um2) | 13,803 um2, 88,469 placed standard cells (miss, see Open; 1.1: 13,492 um2) | top sign-off, r016 |
+| top's own leakage | no higher than 1.0's 1.0572 mW at SS and 0.1444 mW at TT | 0.7502 mW at SS, 0.1011 mW at TT (1.1: 0.6563 and 0.0846 mW) | `make check-leakage`, r016 |
+| top's own full-load power | no higher than 1.0's 32.8 mW | 29.8 mW (370.4 mW in all, each partition at 42.57 mW) | top sign-off, r016 |
+| idle standard-cell power, flat | at most 15% of full load, and no more mW than 1.0's 3.26 mW | 2.0% of full load, 3.11 mW idle against 155 mW under load | `make check-idle-power`, r016 |
+| control-net edges at SS | at most 71 ps, each with a driver | every one of 2,020 nets within 65.1 ps | `make check-control-edges`, r016 |
 | sustained rate, random rows | at least 12 nonzeros a cycle | 13.50 | bench run `test=workload` |
-| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.3% routed | partition sign-off, r015 |
-| top floorplan | two rows of four, channels at most 12 um | die 399.6 x 324.5 um, channels 11.664 um, spine 90.2 um | `make check`, r015 |
-| placed instances, flat | about 320,000 plus 32 SRAMs | 265,206 standard cells (286,130 with taps) plus 32 SRAMs (1.0: 288,463 and 309,375); see below | route DEFs, r015 |
-| SLVT share | at most 35% of instances, and no higher than 1.0's 7.6% | partition 7.6%, top 4.9% (routed) | `make check-slvt`, r015 |
-| static IR drop, partition share | 0.75% | 0.41% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r015 |
-| static IR drop, top share | 2.25% | 1.81% (VDD), 1.52% (VSS), each partition at its run's power, bumps as 16 um pads | top sign-off, r015 |
-| pre-route R and C against extraction, routed partition | within 5% per layer | within 2.8% on M2 to M6 | `make check-rc`, r015 |
-| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 554 of 557 within; largest -44.5 ps (miss, listed) | `make check-rc`, r015 |
+| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.3% routed | partition sign-off, r016 |
+| top floorplan | two rows of four, channels at most 12 um | die 399.6 x 324.5 um, channels 11.664 um, spine 90.2 um | `make check`, r016 |
+| placed instances, flat | about 320,000 plus 32 SRAMs | 267,293 standard cells plus 32 SRAMs; see below | route DEFs, r016 |
+| SLVT share | at most 35% of instances, and no higher than 1.0's 7.6% | partition 7.6%, top 4.4% (routed) | `make check-slvt`, r016 |
+| static IR drop, partition share | 0.75% | 0.41% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r016 |
+| static IR drop, top share | 2.25% | 1.81% (VDD), 1.52% (VSS), each partition at its run's power, bumps as 16 um pads | top sign-off, r016 |
+| pre-route R and C against extraction, routed partition | within 5% per layer | within 2.8% on M2 to M6 | `make check-rc`, r016 |
+| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 554 of 557 within; largest -44.5 ps (miss, listed) | `make check-rc`, r016 |
 | cells at first synthesis | 36,000 / 32,000 planned | partition 19,393; top's own logic 63,775 | r000 |
-| mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 80%, top 93.3% and 90% | sign-off mutants, r015 |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage, r015 |
-| stage setup margins | placement +40, tree +5, global and detailed route -5, sign-off 0 ps | met at every stage of both levels | [doc/flow.rst](doc/flow.rst), r015 |
+| mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 80%, top 93.3% and 90% | sign-off mutants, r016 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage, r016 |
+| stage setup margins | placement +40, tree +5, global and detailed route -5, sign-off 0 ps | met at every stage of both levels | [doc/flow.rst](doc/flow.rst), r016 |
 
-The requirements plan about 320,000 placed instances, which is 8 partitions of 36,000 cells and 32,000 in the top, the cell estimates at synthesis. From the first synthesis of both levels (r000) the same count is 8 x 19,393 + 63,775 = 218,919 cells, so the corrected plan is about 219,000 cells at synthesis. The placed layouts of r015 hold 265,206 standard cells (8 x 22,353 in the partitions and 86,382 in the top's own logic), 286,130 with taps, plus the 32 SRAMs, 21% more than at synthesis because of scan, the clock trees, hold buffers and repair. Nothing is padded or cut to meet the planned figure.
+The requirements plan about 320,000 placed instances, which is 8 partitions of 36,000 cells and 32,000 in the top, the cell estimates at synthesis. From the first synthesis of both levels (r000) the same count is 8 x 19,393 + 63,775 = 218,919 cells, so the corrected plan is about 219,000 cells at synthesis. The placed layouts of r016 hold 267,293 standard cells (8 x 22,353 in the partitions and 88,469 in the top's own logic), plus taps and the 32 SRAMs, 22% more than at synthesis because of scan, the clock trees, hold buffers and repair. Nothing is padded or cut to meet the planned figure.
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section), and both levels go from RTL to GDS with `make gds` in about five minutes.
+The RTL is frozen (see the specification's RTL freeze section); each change to it since names the failing test that it answers. Both levels go from RTL to GDS with `make gds` in about five minutes.
 
-Closed for release 1.1:
-- Both levels sign off in one `make signoff` from a clean checkout of commit 9713109: SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), the top's run made again with `make release-top` in the same clone after the kernel had stopped the first for lack of memory. `signoff lock` passes.
-- The release bars pass at both levels: `make release-bars` on a clean build of commit 236c9f6 (partition and top `route.def` md5 54ae9c21 and b3b819ad, the same as r015's) gives SIGNOFF PASS with `--release` at `spmv_part` (29 checks) and at `spmv_top` (30 checks, `levels` and `record` among them), the top's run in 2 h 56 min (run record r015, section Release bars).
-- Every own check passes on that build, but the listed correlation miss: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing, and the layout and flow checks.
-- The router's cure of nets beside the partitions runs on the control nets alone; data nets keep the library's 320 ps, measured at the partition pins at 241.6 ps worst and 83.8 ps median at SS (flow page, section Edges beside the partitions). Every control net is sized for 60 ps on global routes and checked at 71 ps on the routed layout by `make check-control-edges`, in CI and in `make signoff`.
-- Stream and bus input bits are padded for hold ahead of their fan-out, and hold repair pads only ends that miss the 10 ps margin: 7,174 hold buffers at the top in place of 13,208. The top's SLVT share falls from 7.6% to 4.9%, and its leakage by 38% at SS.
-- The stage margins are derived from the endpoints critical at sign-off and kept apart from the repairs' aims, so that the derivation no longer feeds itself (flow page, section Stage margins).
-- The engine's interface is unchanged against release 1.0: `make compare-views` finds every LEF pin and shape the same, the Liberty clock arcs within 1.1 ps and the insertion delays within 0.5 ps (release note).
-- The ECO stage routes again every top net with a wiring fault (one clock leaf loop in r015).
-- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 25.7 minutes, on commit 236c9f6 (control-net check included).
+Closed for release 1.2:
+- Both levels sign off in one `make signoff` from a clean checkout of commit 950eeb5 (partition and top `route.def` md5 54ae9c21 and 5013c38b): SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed correlation miss: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing, and the layout and flow checks.
+- The release bars pass at both levels in the same clone: `make release-bars` gives SIGNOFF PASS with `--release` at `spmv_part` (29 checks) and at `spmv_top` (30 checks, `levels` and `record` among them), the top's run started 32 minutes after the whole run so that it reads the figures that the whole run recorded (run record r016, section Sign-off). `signoff lock` passes.
+- The configuration and status crossing is repaired: a reset of either domain is seen by the other side even with its clock stopped, both handshakes return to idle, no request from before a seen reset is taken, every status copy is taken up, and the first copy after `hresetn` is taken after it. The enables and payloads of each domain change only at its own clock's edges (argued from the netlist and the crossing report in the run record). A lane lost for its vector beat sets ERROR.VEC again after a clear. Each fault has a failing sub-case of `+test=crossing` on release 1.1's RTL.
+- `scan_en` is timed from its port in the shift mode of both levels, and the partition's views carry its arcs.
+- The interface page and the specification state what the block does where they were false or silent.
+- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 29.8 minutes, on commit 950eeb5.
 
 Open:
-- Crosstalk is not analysed by anything on this machine. The data nets beside the partitions no longer get the router's 71 ps edges, and the top keeps its sign-off setup slack of +37.5 ps as a reserve for coupling.
+- The top's own cell area is 13,803 um2 against the target of at most 13,500 um2 set in release 1.1: the new placement of the repaired netlist carries 14,788 placement rebuffers (1,355 um2) against r015's 11,690 (969 um2), while hold and slew buffers fell. Run record r015 found that placement misses its aim without those rebuffers; no attempt was made in this release.
+- The engine's interface changed against 1.1: 1,621 of the top's 1,998 pins moved within their edge spans, and the `clk` insertion delay to the mean register rose by 45.0 ps at SS and 26.6 ps at FF while `hclk` fell by about 43 ps at SS (release note, section Interface against 1.1).
+- A side of the crossing whose clock stops just after its synchronizer sampled a request still takes that request when the clock restarts, before it sees the other side's reset (specification, section Configuration crossing).
+- Crosstalk is not analysed by anything on this machine. The data nets beside the partitions do not get the router's 71 ps edges, and the top keeps its sign-off setup slack of +43.5 ps as a reserve for coupling.
 - Post-global-route slack correlation on the partition (in `signoff/pending`), unchanged from 1.0 because the partition is unchanged: 3 of 557 endpoints, all on the input queue's read multiplexer, whose nets extract well below the layer mean capacitance per um (correlation note).
-- Hold at FF is thinner than in 1.0 (top +3.6 ps at sign-off, +3.8 ps flat, against +9.4 and +7.3 ps), because hold repair no longer pads ends that meet the margin and the ends nearest it lose up to 6 ps to extraction.
+- Hold at FF stays thin (top +5.4 ps at sign-off), because hold repair pads only ends that miss the margin.
 - Nine mutants survive the benches; each reason is in the testbench page, section Mutants.
+
+No ECO script or patch lies outside the flow: the flow's own ECO stage on the routed database is all that the layouts of 1.0 to 1.2 use.
 
 The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
@@ -69,7 +72,8 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
 | release | commit | run | what changed |
 |---|---|---|---|
-| 1.1 | 9713109 | r015 | the top's repair buffers recovered, with the same interface; SIGNOFF PASS at both levels with `make signoff` from its commit, and the release bars passing on the same layouts |
+| 1.2 | 950eeb5 | r016 | the crossing and ERROR.VEC repaired, `scan_en` timed in the shift mode, the top laid out again (pins and insertion delays changed); SIGNOFF PASS at both levels with `make signoff` from commit 950eeb5, and the release bars passing on the same build |
+| 1.1 | 9713109 | r015 | the top's repair buffers recovered, with the same interface; still buildable and signed with `make signoff` from its commit; superseded by 1.2 |
 | 1.0 | 0080a34 | r014 | first signed release; still buildable and signed with `make signoff` from its commit; superseded by 1.1 |
 
 ## Using the repository
@@ -88,7 +92,7 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 | `make model` | the Murphi models of the partition loop and the links (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-Run `make release-bars` once `make signoff` has ended: a top sign-off run holds up to 17 GB, and two of them beside the own checks ran out of a 47 GB machine in r015.
+Run `make release-bars` in the clone of `make signoff`, the top's run at least half an hour after the top's whole run has started, so that it ends after the whole run has written `runs/signoff.csv`, whose figures its `record` check reads when it ends (r016). A top sign-off run holds up to 17 GB, and two of them beside the own checks ran out of a 47 GB machine in r015.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys, Verilator, Python 3 with NumPy, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst).
 `build/` may be a link to a cache folder; every result rebuilds from the committed files.
@@ -103,6 +107,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | [doc/models.rst](doc/models.rst) | the Murphi models and their counterexamples |
 | [doc/flow.rst](doc/flow.rst) | the flow, technology set-up, constraints, outlines and stage margins |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks and how they measure |
+| [doc/release-1.2.rst](doc/release-1.2.rst) | what release 1.2 changes, its behaviour and interface against 1.1, and the run that signs it |
 | [doc/release-1.1.rst](doc/release-1.1.rst) | what release 1.1 changes, its interface against 1.0, and the run that signs it |
 | [doc/release-1.0.rst](doc/release-1.0.rst) | what release 1.0 contains and the run that signs it |
 | [doc/correlation.rst](doc/correlation.rst) | the flow's RC estimates and stage margins against sign-off, on the final layouts (also in the hand-off) |
