@@ -53,7 +53,7 @@ Closed for release 1.2:
 - The configuration and status crossing is repaired: a reset of either domain is seen by the other side even with its clock stopped, both handshakes return to idle, no request from before a seen reset is taken, every status copy is taken up, and the first copy after `hresetn` is taken after it. The enables and payloads of each domain change only at its own clock's edges (argued from the netlist and the crossing report in the run record). A lane lost for its vector beat sets ERROR.VEC again after a clear. Each fault has a failing sub-case of `+test=crossing` on release 1.1's RTL.
 - `scan_en` is timed from its port in the shift mode of both levels, and the partition's views carry its arcs.
 - The interface page and the specification state what the block does where they were false or silent.
-- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed in 29.8 minutes, on commit 950eeb5.
+- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed, in 29.8 minutes on commit 950eeb5 and in 29.5 minutes on commit 2a7810b.
 
 Open:
 - The top's own cell area is 13,803 um2 against the target of at most 13,500 um2 set in release 1.1: the new placement of the repaired netlist carries 14,788 placement rebuffers (1,355 um2) against r015's 11,690 (969 um2), while hold and slew buffers fell. Run record r015 found that placement misses its aim without those rebuffers; no attempt was made in this release.
