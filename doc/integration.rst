@@ -297,7 +297,7 @@ Registers
 
 The configuration and status registers, their fields and reset values, and the AHB-Lite responses are given in the Bhilai-SpMV interface, sections Registers and AHB-Lite transfers.
 The engine decodes ``haddr[11:0]``, so each engine needs a window of 4 KB at a base address that you choose, with its own ``hsel``.
-Writes to N_ROWS, N_COLS, ERROR and DROPPED wait with ``hreadyout`` low until the core has applied them (6 to 15 ``hclk`` cycles on a free channel), and status reads wait after a reset, so your bus must allow wait states.
+Writes to N_ROWS, N_COLS, ERROR and DROPPED wait with ``hreadyout`` low until the core has applied them (5 to 15 ``hclk`` cycles on a free channel), and status reads wait after a reset, so your bus must allow wait states.
 
 Power
 -----

@@ -244,12 +244,13 @@ A write to N_ROWS, N_COLS, ERROR or DROPPED is sent to the core, and its data ph
 A job whose first beat is taken after such a write has completed is therefore sure to use the new value.
 While ``rst_n`` holds the core in reset, such a write completes without waiting, since the core takes a full copy when it leaves reset.
 The port learns of the core reset through a synchronizer, so a write that starts within 3 ``hclk`` cycles of ``rst_n`` falling may still wait for up to 3 more.
-A write to a free channel waits 6 to 15 ``hclk`` cycles.
+A write to a free channel waits 5 to 15 ``hclk`` cycles.
 
 STATUS, ERROR, DROPPED and JOBS are copies of the core's state, refreshed continuously, and every copy is taken up whatever the write traffic.
 A read returns the core's state as it was at most 16 ``hclk`` cycles plus 8 ``clk`` cycles earlier, counted back from the ``hclk`` edge that ends its data phase, in edges of each clock.
 While the core is in reset they read as zero.
-After either reset, a read of them is held with ``hreadyout`` low until the first copy of the core's state taken after the reset has arrived (after ``rst_n``, for at most 6 ``hclk`` cycles), so that a read never returns the reset value of a count that the core has kept, nor a count from before a core reset.
+After either reset, a read of them is held with ``hreadyout`` low until the first copy of the core's state taken after the reset has arrived (after ``rst_n``, for at most 6 ``hclk`` cycles where ``hclk`` runs through the pulse, and 8 where it was stopped), so that a read never returns the reset value of a count that the core has kept, nor a count from before a core reset.
+The exception is a read whose data phase ends at one of the first 3 ``hclk`` edges after ``rst_n`` falls, which may still return the copy from before the reset, also where ``hclk`` was stopped through the whole pulse and those edges come after it restarts.
 A clear of ERROR or DROPPED that meets a new error or drop in the same core cycle is applied first, so the new event is kept.
 A copy that was taken before a clear never restores the cleared bits.
 
@@ -331,7 +332,7 @@ Each is released inside the block through a synchronizer of its own domain.
      - ``nz_ready``, ``vec_ready`` and ``dr_valid`` fall at once. Every lane, sum, error bit and count of the core is lost. After release, every partition clears its banks (128 cycles) and the core fetches a full copy of the configuration. ``nz_ready`` stays low until both are done. The AHB registers keep their values.
    * - ``hresetn`` alone
      - 8 ``hclk`` cycles
-     - The registers return to their reset values and the AHB port forgets any transfer. The core sees the reset within 3 ``clk`` cycles of its fall and, after release, fetches a full copy of the reset configuration. A running job keeps the values that it sampled. Between jobs ``nz_ready`` stays low from the moment the core sees the reset until the copy arrives. The core's error bits and counts are kept.
+     - The registers return to their reset values and the AHB port forgets any transfer. The core sees the reset within 3 ``clk`` cycles of its fall (READY falls then) and lowers ``nz_ready`` one cycle later, so a job whose first beat is taken up to the 4th ``clk`` edge after the fall still uses the old values. After release the core fetches a full copy of the reset configuration, and between jobs ``nz_ready`` stays low until the copy arrives. A running job keeps the values that it sampled. The core's error bits and counts are kept.
    * - both
      - the longer of the two
      - both of the above

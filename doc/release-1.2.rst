@@ -33,10 +33,10 @@ Behaviour against 1.1
      - 1.2
    * - wait of a configuration write on a free channel
      - about 5 ``hclk`` cycles
-     - 6 to 15 ``hclk`` cycles, until a status copy taken after the core applied the write has arrived
+     - 5 to 15 ``hclk`` cycles, until a status copy taken after the core applied the write has arrived
    * - a status read after ``rst_n``
      - no wait state
-     - held until the first copy after the reset, for at most 6 ``hclk`` cycles
+     - held until the first copy after the reset, for at most 6 ``hclk`` cycles, or 8 where ``hclk`` was stopped through the pulse
    * - age of a status read during configuration writes or clears
      - up to 258 ns in the testbench
      - within 16 ``hclk`` plus 8 ``clk`` cycles (47.3 ns)

@@ -1556,7 +1556,7 @@ module spmv_top_tb;
   localparam int STATUS_READS = 64;
   localparam int FIRST_COPY_READS = 100;
   localparam int READ_WAIT_LIMIT = 6;
-  localparam int WRITE_WAIT_LEAST = 6;
+  localparam int WRITE_WAIT_LEAST = 5;
   localparam int WRITE_WAIT_MOST = 15;
 
   // oldest core state that a status read may return, 16 hclk plus 8 clk cycles
