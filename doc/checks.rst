@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Eight short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the edges of the top's control nets, the idle power, the top's own leakage, timing across both levels at once, and the flow's parasitic estimates against extraction.
+Nine short scripts check the targets of Bhilai-SpMV that the sign-off command does not measure: the state after reset from an unknown start, the scan chains, the share of SLVT cells, the edges of the top's control nets, the idle power, the top's own leakage, timing across both levels at once, the flow's parasitic estimates against extraction, and the wait states of the register port that the interface page gives.
 Each prints its progress and ends with one ``PASS`` or ``FAIL`` line, with exit status 0 or 1.
 A check that cannot run fails: a missing database, netlist, tool or report line is a failure, never a skip.
 The scripts read the flow's results in ``build/flow/LEVEL/`` and keep their own files in ``build/checks/`` and ``build/timing/``.
@@ -10,7 +10,7 @@ Running the checks
 ------------------
 
 ``scripts/checks.mk`` gives one make target for each script.
-``CHECK_LAYOUT`` names the layout database that the first five read (``place`` by default), and ``make signoff`` sets it to ``route``; the last three always read the routed layouts.
+``CHECK_LAYOUT`` names the layout database that the first five read (``place`` by default), and ``make signoff`` sets it to ``route``; the next three always read the routed layouts, and ``check-crossing`` reads the RTL alone.
 ``check-control-edges`` reads the stage's extraction as well, so it needs a routed stage, and CI runs it with ``CHECK_LAYOUT=route``.
 
 .. list-table::
@@ -53,6 +53,10 @@ Running the checks
      - ``scripts/rc_correlation``
      - the flow's R and C per um of each layer against extraction, and global-route slack against extracted slack
      - 5% and 30 ps
+   * - ``check-crossing``
+     - ``scripts/crossing_sweep``
+     - wait states of single configuration writes, and of status reads after ``rst_n`` with ``hclk`` stopped, over random ``hclk`` periods within 1% of 2.5 ns and random stop points, on the RTL of the port and the crossing
+     - 5 to 15, at most 8, and no count from before the reset after the third ``hclk`` edge
 
 The simulator and the netlist writer are called through ``tools/hooks/sim_run`` and ``tools/hooks/sim_netlist``.
 A layout database is written out as a netlist in ``build/checks/netlists/`` when it is newer than the last one written.

@@ -3,7 +3,7 @@
 # Layout stage that the checks read
 CHECK_LAYOUT ?= place
 
-.PHONY: check-reset-x check-scan check-slvt check-control-edges check-idle-power check-leakage
+.PHONY: check-reset-x check-scan check-slvt check-control-edges check-idle-power check-leakage check-crossing
 
 check-reset-x:
 	scripts/reset_xcheck --layout $(CHECK_LAYOUT)
@@ -22,3 +22,6 @@ check-idle-power:
 
 check-leakage:
 	scripts/top_leakage
+
+check-crossing:
+	scripts/crossing_sweep

@@ -4,6 +4,9 @@
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
 
+# hold the register port to the wait states of the interface page
+step crossing-sweep make check-crossing
+
 # run the testbenches and their mutants through the sign-off command
 step part-function make part-function
 step top-function make top-function
