@@ -86,3 +86,13 @@ r016,spmv_top,grt,13.8,0,9.5,0,,81341,runs/r016_crossing_repair.rst
 r016,spmv_top,route,21.7,0,7.2,,0,81341,runs/r016_crossing_repair.rst
 r016,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r016_crossing_repair.rst
 r016,spmv_top,signoff,43.5,0,5.4,,0,81341,runs/r016_crossing_repair.rst
+r017,spmv_part,place,55.4,0,,,,4886,runs/r017_crossing_figures.rst
+r017,spmv_part,cts,22.3,0,10.0,,,5010,runs/r017_crossing_figures.rst
+r017,spmv_part,grt,10.8,0,10.0,0,,5030,runs/r017_crossing_figures.rst
+r017,spmv_part,route,11.5,0,9.6,,0,5030,runs/r017_crossing_figures.rst
+r017,spmv_top,place,44.2,0,,,,80638,runs/r017_crossing_figures.rst
+r017,spmv_top,cts,11.7,0,10.0,,,81157,runs/r017_crossing_figures.rst
+r017,spmv_top,grt,13.8,0,9.5,0,,81341,runs/r017_crossing_figures.rst
+r017,spmv_top,route,21.7,0,7.2,,0,81341,runs/r017_crossing_figures.rst
+r017,spmv_part,signoff,19.9,0,9.5,,0,5030,runs/r017_crossing_figures.rst
+r017,spmv_top,signoff,43.5,0,5.4,,0,81341,runs/r017_crossing_figures.rst

@@ -7,64 +7,66 @@ Eight identical hardened partitions (`spmv_part`, four 128x64 SRAMs each) sit in
 
 ![spmv_top placed: partitions in two rows of four around the spine](doc/images/spmv_top.png)
 
-**Release 1.2, signed off at both levels.** One `make signoff` from a clean checkout of commit 950eeb5 (run r016) gives SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed post-global-route correlation miss (so `make signoff` ends with that check's error, as in 1.0 and 1.1). In the same clone, `make release-bars` gives SIGNOFF PASS with `--release` at both levels (29 checks in the partition, 30 at the top), and `signoff lock` passes. Release 1.2 repairs the top's configuration and status crossing and one error bit, and times the scan enable in the shift mode; the top is laid out again, which moves its pins within their spans and lengthens its `clk` tree, so its interface against 1.1 changes. The top's own cell area is 2.2% over its target (Open, below). The release note is [doc/release-1.2.rst](doc/release-1.2.rst).
+**Release 1.3, signed off at both levels.** One `make signoff` from a clean checkout of commit a8d9048 (run r017) gives SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed post-global-route correlation miss (so `make signoff` ends with that check's error, as in 1.0 to 1.2). In the same clone, `make release-bars` gives SIGNOFF PASS with `--release` at both levels (29 checks in the partition, 30 at the top), and `signoff lock` passes. Release 1.3 corrects four figures of the configuration and status crossing on the interface page; the RTL, the flow and the layouts are release 1.2's, so the engine's interface is unchanged. The top's own cell area is 2.2% over its target (Open, below). The release note is [doc/release-1.3.rst](doc/release-1.3.rst).
 
 ## Targets and results
 
-Figures come from run r016: one `make signoff` in a fresh clone of commit 950eeb5 with an empty build folder, and `make release-bars` in the same clone. Its record is [runs/r016_crossing_repair.rst](runs/r016_crossing_repair.rst), the sign-off logs are in [doc/signoff/](doc/signoff/), and `runs/signoff.csv` holds the figures that the two whole runs recorded. The partition's layout is r012's, rebuilt to the same DEF.
+Figures come from run r017: one `make signoff` in a fresh clone of commit a8d9048 with an empty build folder, and `make release-bars` in the same clone. It rebuilt release 1.2's layouts exactly, and every figure that it recorded equals r016's. Its record is [runs/r017_crossing_figures.rst](runs/r017_crossing_figures.rst), the sign-off logs are in [doc/signoff/](doc/signoff/), and `runs/signoff.csv` holds the figures that the two whole runs recorded. The partition's layout is r012's, rebuilt to the same DEF.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +19.9 ps, hold +9.5 ps | partition sign-off, r016 |
-| | | top: setup +43.5 ps, hold +5.4 ps, both modes and corners, on the partition's Liberty | top sign-off, r016 |
-| | | flat across both levels: setup +11.6 ps, hold +7.2 ps at FF | `make check-flat-timing`, r016 |
-| scan shift at 100 MHz, `scan_en` timed | shift mode at 10 ns, setup at SS, hold at FF | `scan_en` paths: partition setup +2.44 ns, top setup +3.48 ns; flat from `scan_en` setup +3.52 ns, hold +61.2 ps at FF | sign-off and `make check-flat-timing`, r016 |
-| top's setup reserve for coupling, which nothing here analyses | at least +25 ps at sign-off | +43.5 ps | top sign-off, r016 |
-| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r016 |
-| status read age | at most 16 `hclk` plus 8 `clk` cycles (47.3 ns), whatever the write traffic | no stale read beyond it in 12 or fewer writes or clears, nor after `hresetn` | bench `+test=crossing`, r016 |
-| top's own cell area in sign-off | at most 13,500 um2 (1.0: 15,447 um2) | 13,803 um2, 88,469 placed standard cells (miss, see Open; 1.1: 13,492 um2) | top sign-off, r016 |
-| top's own leakage | no higher than 1.0's 1.0572 mW at SS and 0.1444 mW at TT | 0.7502 mW at SS, 0.1011 mW at TT (1.1: 0.6563 and 0.0846 mW) | `make check-leakage`, r016 |
-| top's own full-load power | no higher than 1.0's 32.8 mW | 29.8 mW (370.4 mW in all, each partition at 42.57 mW) | top sign-off, r016 |
-| idle standard-cell power, flat | at most 15% of full load, and no more mW than 1.0's 3.26 mW | 2.0% of full load, 3.11 mW idle against 155 mW under load | `make check-idle-power`, r016 |
-| control-net edges at SS | at most 71 ps, each with a driver | every one of 2,020 nets within 65.1 ps | `make check-control-edges`, r016 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | 909 ps | partition: setup +19.9 ps, hold +9.5 ps | partition sign-off, r017 |
+| | | top: setup +43.5 ps, hold +5.4 ps, both modes and corners, on the partition's Liberty | top sign-off, r017 |
+| | | flat across both levels: setup +11.6 ps, hold +7.2 ps at FF | `make check-flat-timing`, r017 |
+| scan shift at 100 MHz, `scan_en` timed | shift mode at 10 ns, setup at SS, hold at FF | `scan_en` paths: partition setup +2.44 ns, top setup +3.48 ns; flat from `scan_en` setup +3.52 ns, hold +61.2 ps at FF | sign-off and `make check-flat-timing`, r017 |
+| top's setup reserve for coupling, which nothing here analyses | at least +25 ps at sign-off | +43.5 ps | top sign-off, r017 |
+| fabric clock | 2.5 ns | met in the same sign-off slack items | top sign-off, r017 |
+| status read age | at most 16 `hclk` plus 8 `clk` cycles (47.3 ns), whatever the write traffic | no stale read beyond it in 12 or fewer writes or clears, nor after `hresetn` | bench `+test=crossing`, r017 |
+| register port wait states | writes on a free channel 5 to 15 `hclk` cycles; status reads after `rst_n` held at most 6, or 8 with `hclk` stopped | writes 5 to 13, reads with `hclk` stopped at most 8, in 4,500 trials each | `make check-crossing`, r017 |
+| top's own cell area in sign-off | at most 13,500 um2 (1.0: 15,447 um2) | 13,803 um2, 88,469 placed standard cells (miss, see Open; 1.1: 13,492 um2) | top sign-off, r017 |
+| top's own leakage | no higher than 1.0's 1.0572 mW at SS and 0.1444 mW at TT | 0.7502 mW at SS, 0.1011 mW at TT (1.1: 0.6563 and 0.0846 mW) | `make check-leakage`, r017 |
+| top's own full-load power | no higher than 1.0's 32.8 mW | 29.8 mW (370.4 mW in all, each partition at 42.57 mW) | top sign-off, r017 |
+| idle standard-cell power, flat | at most 15% of full load, and no more mW than 1.0's 3.26 mW | 2.0% of full load, 3.11 mW idle against 155 mW under load | `make check-idle-power`, r017 |
+| control-net edges at SS | at most 71 ps, each with a driver | every one of 2,020 nets within 65.1 ps | `make check-control-edges`, r017 |
 | sustained rate, random rows | at least 12 nonzeros a cycle | 13.50 | bench run `test=workload` |
-| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.3% routed | partition sign-off, r016 |
-| top floorplan | two rows of four, channels at most 12 um | die 399.6 x 324.5 um, channels 11.664 um, spine 90.2 um | `make check`, r016 |
-| placed instances, flat | about 320,000 plus 32 SRAMs | 267,293 standard cells plus 32 SRAMs; see below | route DEFs, r016 |
-| SLVT share | at most 35% of instances, and no higher than 1.0's 7.6% | partition 7.6%, top 4.4% (routed) | `make check-slvt`, r016 |
-| static IR drop, partition share | 0.75% | 0.41% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r016 |
-| static IR drop, top share | 2.25% | 1.81% (VDD), 1.52% (VSS), each partition at its run's power, bumps as 16 um pads | top sign-off, r016 |
-| pre-route R and C against extraction, routed partition | within 5% per layer | within 2.8% on M2 to M6 | `make check-rc`, r016 |
-| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 554 of 557 within; largest -44.5 ps (miss, listed) | `make check-rc`, r016 |
+| partition shape and utilization | about 1.6:1, 62% | 72.1 x 116.6 um (1.62:1), 61.3% routed | partition sign-off, r017 |
+| top floorplan | two rows of four, channels at most 12 um | die 399.6 x 324.5 um, channels 11.664 um, spine 90.2 um | `make check`, r017 |
+| placed instances, flat | about 320,000 plus 32 SRAMs | 267,293 standard cells plus 32 SRAMs; see below | route DEFs, r017 |
+| SLVT share | at most 35% of instances, and no higher than 1.0's 7.6% | partition 7.6%, top 4.4% (routed) | `make check-slvt`, r017 |
+| static IR drop, partition share | 0.75% | 0.41% (VDD), 0.33% (VSS), SRAMs at 3 mW (estimate) | partition sign-off, r017 |
+| static IR drop, top share | 2.25% | 1.81% (VDD), 1.52% (VSS), each partition at its run's power, bumps as 16 um pads | top sign-off, r017 |
+| pre-route R and C against extraction, routed partition | within 5% per layer | within 2.8% on M2 to M6 | `make check-rc`, r017 |
+| post-global-route slack, 500 worst endpoints | within 30 ps of extracted | 554 of 557 within; largest -44.5 ps (miss, listed) | `make check-rc`, r017 |
 | cells at first synthesis | 36,000 / 32,000 planned | partition 19,393; top's own logic 63,775 | r000 |
-| mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 80%, top 93.3% and 90% | sign-off mutants, r016 |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage, r016 |
-| stage setup margins | placement +40, tree +5, global and detailed route -5, sign-off 0 ps | met at every stage of both levels | [doc/flow.rst](doc/flow.rst), r016 |
+| mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 80%, top 93.3% and 90% | sign-off mutants, r017 |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.4% | sign-off coverage, r017 |
+| stage setup margins | placement +40, tree +5, global and detailed route -5, sign-off 0 ps | met at every stage of both levels | [doc/flow.rst](doc/flow.rst), r017 |
 
-The requirements plan about 320,000 placed instances, which is 8 partitions of 36,000 cells and 32,000 in the top, the cell estimates at synthesis. From the first synthesis of both levels (r000) the same count is 8 x 19,393 + 63,775 = 218,919 cells, so the corrected plan is about 219,000 cells at synthesis. The placed layouts of r016 hold 267,293 standard cells (8 x 22,353 in the partitions and 88,469 in the top's own logic), plus taps and the 32 SRAMs, 22% more than at synthesis because of scan, the clock trees, hold buffers and repair. Nothing is padded or cut to meet the planned figure.
+The requirements plan about 320,000 placed instances, which is 8 partitions of 36,000 cells and 32,000 in the top, the cell estimates at synthesis. From the first synthesis of both levels (r000) the same count is 8 x 19,393 + 63,775 = 218,919 cells, so the corrected plan is about 219,000 cells at synthesis. The placed layouts of r017 (the same as r016's) hold 267,293 standard cells (8 x 22,353 in the partitions and 88,469 in the top's own logic), plus taps and the 32 SRAMs, 22% more than at synthesis because of scan, the clock trees, hold buffers and repair. Nothing is padded or cut to meet the planned figure.
 
 ## Status
 
 The RTL is frozen (see the specification's RTL freeze section); each change to it since names the failing test that it answers. Both levels go from RTL to GDS with `make gds` in about five minutes.
 
-Closed for release 1.2:
-- Both levels sign off in one `make signoff` from a clean checkout of commit 950eeb5 (partition and top `route.def` md5 54ae9c21 and 5013c38b): SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed correlation miss: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing, and the layout and flow checks.
-- The release bars pass at both levels in the same clone: `make release-bars` gives SIGNOFF PASS with `--release` at `spmv_part` (29 checks) and at `spmv_top` (30 checks, `levels` and `record` among them), the top's run started 32 minutes after the whole run so that it reads the figures that the whole run recorded (run record r016, section Sign-off). `signoff lock` passes.
-- The configuration and status crossing is repaired: a reset of either domain is seen by the other side even with its clock stopped, both handshakes return to idle, no request from before a seen reset is taken, every status copy is taken up, and the first copy after `hresetn` is taken after it. The enables and payloads of each domain change only at its own clock's edges (argued from the netlist and the crossing report in the run record). A lane lost for its vector beat sets ERROR.VEC again after a clear. Each fault has a failing sub-case of `+test=crossing` on release 1.1's RTL.
-- `scan_en` is timed from its port in the shift mode of both levels, and the partition's views carry its arcs.
-- The interface page and the specification state what the block does where they were false or silent.
-- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed, in 29.8 minutes on commit 950eeb5 and in 29.5 minutes on commit 2a7810b.
+Closed for release 1.3:
+- Both levels sign off in one `make signoff` from a clean checkout of commit a8d9048, which rebuilt release 1.2's layouts (partition and top `route.def` md5 54ae9c21 and 5013c38b, GDS equal by `strmcmp`): SIGNOFF PASS at `spmv_part` (28 checks) and at `spmv_top` (29 checks), and every own check passes but the listed correlation miss: four-state reset, scan shift through all 44 chains, SLVT share, control-net edges, idle power, the top's leakage, flat timing, and the layout and flow checks.
+- The release bars pass at both levels in the same clone: `make release-bars` gives SIGNOFF PASS with `--release` at `spmv_part` (29 checks) and at `spmv_top` (30 checks, `levels` and `record` among them), the top's run started 32 minutes after the whole run and ended 35 minutes after it. `signoff lock` passes.
+- The interface page states four figures of the crossing as the block meets them: a configuration write on a free channel waits 5 to 15 `hclk` cycles; a status read after `rst_n` is held for at most 6 `hclk` cycles, or 8 where `hclk` was stopped through the pulse; a read whose data phase ends at one of the first 3 `hclk` edges after `rst_n` falls may return the copy from before the reset, also after a stop of `hclk`; and after `hresetn` falls a job can still start with the old configuration up to the 4th `clk` edge. The integration notes, the 1.2 release note and the testbench page agree, and the crossing run's least write wait is 5.
+- `make check-crossing`, a new own check that CI runs from commit 9597fb5 on, measures the first three figures on the RTL of the port and the crossing (run record r017).
+- CI passes in a clean clone with an empty home folder: 12 steps passed and none failed, in 31.5 minutes on commit a8d9048. With the crossing sweep as a step, 13 steps passed and none failed in 29.7 minutes on commit 9597fb5; the commit after it changes documents and run records only.
+- What releases 1.0 to 1.2 closed is in their release notes and still holds.
 
 Open:
-- The top's own cell area is 13,803 um2 against the target of at most 13,500 um2 set in release 1.1: the new placement of the repaired netlist carries 14,788 placement rebuffers (1,355 um2) against r015's 11,690 (969 um2), while hold and slew buffers fell. Run record r015 found that placement misses its aim without those rebuffers; no attempt was made in this release.
-- The engine's interface changed against 1.1: 1,621 of the top's 1,998 pins moved within their edge spans, and the `clk` insertion delay to the mean register rose by 45.0 ps at SS and 26.6 ps at FF while `hclk` fell by about 43 ps at SS (release note, section Interface against 1.1).
+- The top's own cell area is 13,803 um2 against the target of at most 13,500 um2 set in release 1.1: the placement of release 1.2's repaired netlist carries 14,788 placement rebuffers (1,355 um2) against r015's 11,690 (969 um2), while hold and slew buffers fell. Run record r015 found that placement misses its aim without those rebuffers; no attempt was made in releases 1.2 and 1.3.
+- For a chip that integrated 1.1, the interface changed in release 1.2 and is the same in 1.3: 1,621 of the top's 1,998 pins moved within their edge spans, and the `clk` insertion delay to the mean register rose by 45.0 ps at SS and 26.6 ps at FF while `hclk` fell by about 43 ps at SS (release note 1.2, section Interface against 1.1).
 - A side of the crossing whose clock stops just after its synchronizer sampled a request still takes that request when the clock restarts, before it sees the other side's reset (specification, section Configuration crossing).
+- A job whose first beat is taken at the 4th `clk` edge after `hresetn` falls uses the old configuration; the interface page states it, and it rests on an argument from the RTL, not on a simulation (run record r017).
 - Crosstalk is not analysed by anything on this machine. The data nets beside the partitions do not get the router's 71 ps edges, and the top keeps its sign-off setup slack of +43.5 ps as a reserve for coupling.
 - Post-global-route slack correlation on the partition (in `signoff/pending`), unchanged from 1.0 because the partition is unchanged: 3 of 557 endpoints, all on the input queue's read multiplexer, whose nets extract well below the layer mean capacitance per um (correlation note).
 - Hold at FF stays thin (top +5.4 ps at sign-off), because hold repair pads only ends that miss the margin.
 - Nine mutants survive the benches; each reason is in the testbench page, section Mutants.
 
-No ECO script or patch lies outside the flow: the flow's own ECO stage on the routed database is all that the layouts of 1.0 to 1.2 use.
+No ECO script or patch lies outside the flow: the flow's own ECO stage on the routed database is all that the layouts of 1.0 to 1.3 use.
 
 The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
@@ -72,7 +74,8 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
 | release | commit | run | what changed |
 |---|---|---|---|
-| 1.2 | 950eeb5 | r016 | the crossing and ERROR.VEC repaired, `scan_en` timed in the shift mode, the top laid out again (pins and insertion delays changed); SIGNOFF PASS at both levels with `make signoff` from commit 950eeb5, and the release bars passing on the same build |
+| 1.3 | a8d9048 | r017 | four figures of the crossing corrected on the interface page and the crossing run's least write wait set to 5, with `make check-crossing`, which measures them, in the next commit (9597fb5); the same RTL, layouts and interface as 1.2; SIGNOFF PASS at both levels with `make signoff` from commit a8d9048, and the release bars passing on the same build |
+| 1.2 | 950eeb5 | r016 | the crossing and ERROR.VEC repaired, `scan_en` timed in the shift mode, the top laid out again (pins and insertion delays changed); SIGNOFF PASS at both levels with `make signoff` from commit 950eeb5; still buildable from its commit; superseded by 1.3 |
 | 1.1 | 9713109 | r015 | the top's repair buffers recovered, with the same interface; still buildable and signed with `make signoff` from its commit; superseded by 1.2 |
 | 1.0 | 0080a34 | r014 | first signed release; still buildable and signed with `make signoff` from its commit; superseded by 1.1 |
 
@@ -80,7 +83,7 @@ The project's own checks are listed in [doc/checks.rst](doc/checks.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, cases, testbenches and mutants through the sign-off command, both levels through detailed routing, equivalence, early sign-off, and the floorplan, scan, SLVT and control-edge checks |
+| `make ci` | the test command: model self-check, cases, the register port's wait states, testbenches and mutants through the sign-off command, both levels through detailed routing, equivalence, early sign-off, and the floorplan, scan, SLVT and control-edge checks |
 | `make gds` | both levels from RTL to GDS under `build/flow/`, the partition first |
 | `make signoff` | a clean rebuild of both levels, the whole sign-off run of each, and the project's own checks |
 | `make release-bars` | `signoff run --release` on the signed build, the partition first |
@@ -107,6 +110,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD
 | [doc/models.rst](doc/models.rst) | the Murphi models and their counterexamples |
 | [doc/flow.rst](doc/flow.rst) | the flow, technology set-up, constraints, outlines and stage margins |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks and how they measure |
+| [doc/release-1.3.rst](doc/release-1.3.rst) | the crossing's figures that release 1.3 corrects, and the run that signs it |
 | [doc/release-1.2.rst](doc/release-1.2.rst) | what release 1.2 changes, its behaviour and interface against 1.1, and the run that signs it |
 | [doc/release-1.1.rst](doc/release-1.1.rst) | what release 1.1 changes, its interface against 1.0, and the run that signs it |
 | [doc/release-1.0.rst](doc/release-1.0.rst) | what release 1.0 contains and the run that signs it |
